@@ -98,8 +98,9 @@ $(eval $(call top-stamp,repair,$(TOP_BUILD)/5_cts.odb $(TOP_ABSTRACT) $(TOP_SETT
 TOP_GRT_OVERFLOW_LIMIT ?= 500
 $(eval $(call top-stamp,grt,$(TOP_BUILD)/5_repair.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
 	$(TOP_FLOW)/grt.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,overflow_limit $(TOP_GRT_OVERFLOW_LIMIT)))
+TOP_ROUTE_PASSES ?= 40
 $(eval $(call top-stamp,route,$(TOP_BUILD)/6_grt.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
-	$(TOP_FLOW)/route.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc))
+	$(TOP_FLOW)/route.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ROUTE_PASSES)))
 $(eval $(call top-stamp,final,$(TOP_BUILD)/6_route.odb $(wildcard $(TOP_CHANNEL_GDS)) $(TOP_ABSTRACT) \
 	$(TOP_SETTINGS) $(TOP_FLOW)/final.tcl))
 
@@ -121,7 +122,7 @@ $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/grt.inputs
 
 top-route: $(TOP_BUILD)/6_route.odb
 $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef &: $(TOP_BUILD)/route.inputs
-	$(call top-stage,route,6_route)
+	$(call top-stage,route,6_route,TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES))
 
 top-final: $(TOP_BUILD)/6_final.gds
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds &: $(TOP_BUILD)/final.inputs

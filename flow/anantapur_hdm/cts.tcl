@@ -87,8 +87,11 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-# no double-spaced routing rule, because the top's global routing has no tracks to spare
+# No double-spaced routing rule, because the top's global routing has no tracks to spare. Buffers go along
+# long wires and clusters stay small, since one unbuffered 75 fF net of the free registers' tree delayed its
+# leaf buffers by 250 ps at SS once routed.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -distance_between_buffers 40 -sink_clustering_max_diameter 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L
 set_propagated_clock [all_clocks]

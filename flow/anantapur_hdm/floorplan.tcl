@@ -95,12 +95,14 @@ set core_margin 1.08
 # The spine holds, east of its west region, four macro pairs facing a 10.8 um channel each, the bus register
 # region between the second and third pairs, and the dispatch region. When the logic does not fit west of
 # that at the target density, the die grows west: the partition rows keep their place over the write buffer
-# and the logic gets the full die height west of them.
+# and the logic gets the full die height west of them. The density applies to the synthesized netlist, which
+# grows by about a fifth with scan, buffers and repair. At 0.55 the spine's west region was placed at 59% and
+# detailed routing did not converge there, so the target is 0.42.
 set pair_channel 10.8
 set bus_width 10.8
 set dispatch_width 8.64
 set pair_width [expr {2 * $ram_width + $pair_channel}]
-set logic_density 0.55
+set logic_density 0.42
 set partition_span [expr {2 * $end_margin + 3 * $column_pitch + $channel_width}]
 set buffer_span [expr {4 * $pair_width + $bus_width + $dispatch_width + $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]

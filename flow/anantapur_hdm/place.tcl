@@ -71,7 +71,7 @@ utl::report "place: [llength $withheld_rows] edge-strip rows withheld from the g
 # global placement
 # The west pins are placed again, within the floorplan's constraint, once the logic behind them has a place.
 # With the default 512 x 512 bins the placer stayed at 99% overflow until it diverged, so it gets 256 x 256.
-set density 0.6
+set density 0.5
 global_placement -skip_io -density $density -bin_grid_count 256
 place_pins -hor_layers {M4 M6} -ver_layers {M5}
 # The first placed top overflowed global routing over the request buffer and between the write-buffer pairs,
