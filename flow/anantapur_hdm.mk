@@ -101,10 +101,12 @@ $(eval $(call top-stamp,grt,$(TOP_BUILD)/5_repair.odb $(TOP_ABSTRACT) $(TOP_TYPI
 TOP_ROUTE_PASSES ?= 40
 $(eval $(call top-stamp,route,$(TOP_BUILD)/6_grt.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
 	$(TOP_FLOW)/route.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ROUTE_PASSES)))
-$(eval $(call top-stamp,final,$(TOP_BUILD)/6_route.odb $(wildcard $(TOP_CHANNEL_GDS)) $(TOP_ABSTRACT) \
+$(eval $(call top-stamp,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) \
+	$(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/procs.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ROUTE_PASSES)))
+$(eval $(call top-stamp,final,$(TOP_BUILD)/6_eco.odb $(wildcard $(TOP_CHANNEL_GDS)) $(TOP_ABSTRACT) \
 	$(TOP_SETTINGS) $(TOP_FLOW)/final.tcl))
 
-.PHONY: top-cts top-repair top-grt top-route top-final top-picture
+.PHONY: top-cts top-repair top-grt top-route top-eco top-final top-picture
 
 top-cts: $(TOP_BUILD)/5_cts.odb
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/cts.inputs
@@ -123,6 +125,11 @@ $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/grt.inputs
 top-route: $(TOP_BUILD)/6_route.odb
 $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef &: $(TOP_BUILD)/route.inputs
 	$(call top-stage,route,6_route,TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES))
+
+# hold repair on the routed database, with its nets routed again
+top-eco: $(TOP_BUILD)/6_eco.odb
+$(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef &: $(TOP_BUILD)/eco.inputs
+	$(call top-stage,eco,6_eco,TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES))
 
 top-final: $(TOP_BUILD)/6_final.gds
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds &: $(TOP_BUILD)/final.inputs

@@ -1,4 +1,4 @@
-read_db $::env(TOP_BUILD_DIR)/6_route.odb
+read_db $::env(TOP_BUILD_DIR)/6_eco.odb
 set build $::env(TOP_BUILD_DIR)
 
 # fill

@@ -1,0 +1,121 @@
+# new cells inside a fence
+# Clock and repair buffers join no group, so the legalizer would push those of the bus and dispatch
+# registers out of their fences and across the write buffer. Each one placed inside a fence joins its group.
+proc fence_new_cells {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+      }
+    }
+  }
+}
+
+# a partition's own tree delay, from its timing view
+proc partition_tree {pin corner} {
+  set view [dict get {slow hdm_channel_slow.lib typ hdm_channel_typ.lib fast hdm_channel_fast.lib} $corner]
+  set stream [open $::env(CHANNEL_DIR)/$view]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$pin\")" $text]
+  foreach side {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $side]
+    regexp -start $start $pattern $text -> value
+    lappend delays $value
+  }
+  return $delays
+}
+
+# clock arrival at a pin, midway between early and late, once timing is up to date
+proc arrival_at {pin clock corner} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $arrivals $clock $corner]} {
+    return ""
+  }
+  dict get $arrivals $clock $corner
+}
+
+# insertion delay and skew by clock, and the macros' clock pins against the mean
+proc report_top_clocks {corners} {
+  utl::report [format "%-6s %-10s %8s %8s %8s %8s" corner clock "mean ps" "min ps" "max ps" "skew ps"]
+  foreach clock {core_clk cfg_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    foreach corner $corners {
+      set times [lmap arrival [dict values $pins] { expr {1e12 * [dict get $arrival $corner]} }]
+      set least [tcl::mathfunc::min {*}$times]
+      set most [tcl::mathfunc::max {*}$times]
+      utl::report [format "%-6s %-10s %8.1f %8.1f %8.1f %8.1f" $corner $clock \
+        [expr {1e12 * [dict get $means $corner]}] $least $most [expr {$most - $least}]]
+    }
+  }
+
+  utl::report [format "\n%-44s %-8s %-6s %8s %8s %8s %8s %10s" macro clock corner "pin ps" "min ps" "max ps" \
+    "mean ps" "offset ps"]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set macros [dict create fakeram_256x128 {} hdm_channel {}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $macros $master]} {
+      dict lappend macros $master [$inst getName]
+    }
+  }
+  set rams [lsort [dict get $macros fakeram_256x128]]
+  set partitions [lsort [dict get $macros hdm_channel]]
+  foreach corner $corners {
+    set mean [expr {1e12 * [dict get $means $corner]}]
+    foreach inst $rams {
+      set pin [arrival_at $inst/clk core_clk $corner]
+      if {$pin eq ""} {
+        utl::report "$inst: not clocked"
+        continue
+      }
+      set pin [expr {1e12 * $pin}]
+      utl::report [format "%-44s %-8s %-6s %8.1f %8s %8s %8s %10.1f" $inst core_clk $corner $pin - - - \
+        [expr {$pin - $mean}]]
+    }
+    # a partition's flops are reached its abstract's own tree delay after its clock pin
+    lassign [partition_tree core_clk $corner] least most
+    set flops [lmap arrival [dict values $pins] { expr {1e12 * [dict get $arrival $corner]} }]
+    set earliest [tcl::mathfunc::min {*}$flops]
+    set latest [tcl::mathfunc::max {*}$flops]
+    foreach inst $partitions {
+      set pin [arrival_at $inst/core_clk core_clk $corner]
+      if {$pin eq ""} {
+        utl::report "$inst: not clocked"
+        continue
+      }
+      set pin [expr {1e12 * $pin}]
+      set inner [expr {$pin + ($least + $most) / 2}]
+      utl::report [format "%-44s %-8s %-6s %8.1f %8.1f %8.1f %8.1f %10.1f" $inst core_clk $corner $pin \
+        [expr {$pin + $least}] [expr {$pin + $most}] $inner [expr {$inner - $mean}]]
+      set earliest [expr {min($earliest, $pin + $least)}]
+      set latest [expr {max($latest, $pin + $most)}]
+    }
+    utl::report [format "%s core_clk: top flops %.1f to %.1f ps, both levels %.1f to %.1f ps, skew %.1f ps" \
+      $corner [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] $earliest $latest \
+      [expr {$latest - $earliest}]]
+    lassign [partition_tree ch_clk $corner] least most
+    foreach inst $partitions {
+      regexp {(\d+)$} $inst -> channel
+      set pin [arrival_at $inst/ch_clk ch_clk$channel $corner]
+      if {$pin eq ""} {
+        utl::report "$inst: not clocked"
+        continue
+      }
+      set pin [expr {1e12 * $pin}]
+      utl::report [format "%-44s %-8s %-6s %8.1f %8.1f %8.1f %8.1f" $inst ch_clk$channel $corner $pin \
+        [expr {$pin + $least}] [expr {$pin + $most}] [expr {$pin + ($least + $most) / 2}]]
+    }
+  }
+}
