@@ -972,11 +972,16 @@ Die and spine
 
 The RTL is frozen (section RTL freeze), and with it the floorplan. The
 partitions' 53% starting utilization gives their 57.9 by 113.9 um outline,
-and the die follows from it and from the top's first synthesis: 316.7 by
-358.6 um (run T5). The remaining figures in this section are those of run
-T1, whose die was 0.9 um narrower.
+and the die follows from it and from the top's first synthesis. The die grows
+west until the top's synthesized logic fits at a density of 0.42. The density
+was 0.55 up to run T6, for a die of 316.7 by 358.6 um. In T6 the spine's west
+region was placed at 59%, because scan, buffers and repair add about a fifth
+to the synthesized area, and detailed routing did not converge there (record
+T6). From run T7 the die is 336.1 by 358.6 um, 19.4 um wider, which is larger
+than the planned 290 by 380 um. The remaining figures in this section are those
+of run T1 unless a run is named.
 
-The die is 316.7 by 358.6 um. A spine 110.2 um tall runs west to east through
+The die is 336.1 by 358.6 um. A spine 110.2 um tall runs west to east through
 the middle from y = 124.2 um. Its height is the 84 um of the write-buffer
 macros plus strips of 26.2 um in all above and below them, which carry
 east-west tracks and hold no cells. Over the macros, M1 to M4 are blocked, and
@@ -985,11 +990,12 @@ of nets that cross the write buffer. The strips add about 409 M6 tracks and
 the M2 and M4 tracks the macros block.
 
 From the west edge, the spine holds the port registers, CRC, unpack,
-decoders, request buffer and configuration registers in a west region 117.0
-um wide, for 12,215 um2 of logic at 55%. The write buffer stands from x =
-118.1 to 305.9 um as four facing pairs of macros (bank 0 in MY, bank 1 in
-R0), each pair around a logic channel. The broadcast bus register region lies
-between the second and third pairs at x = 206.6 um, and the dispatch
+decoders, request buffer and configuration registers in a west region 137.3
+um wide (T7), and the west column north and south of the spine is 57.9 um
+wide. The write buffer stands from x = 138.4 to 326.2 um (T7) as four
+facing pairs of macros (bank 0 in MY, bank 1 in R0), each pair around a
+logic channel. The broadcast bus register region lies between the second and
+third pairs at x = 226.9 um, and the dispatch
 registers of partitions 2, 3, 6 and 7 lie east of the write buffer. The write
 buffer's own logic sits in the logic channels and the bus register region.
 
