@@ -100,7 +100,7 @@ $(eval $(call top-stamp,grt,$(TOP_BUILD)/5_repair.odb $(TOP_ABSTRACT) $(TOP_TYPI
 	$(TOP_FLOW)/grt.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,overflow_limit $(TOP_GRT_OVERFLOW_LIMIT)))
 TOP_ROUTE_PASSES ?= 40
 $(eval $(call top-stamp,route,$(TOP_BUILD)/6_grt.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
-	$(TOP_FLOW)/route.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ROUTE_PASSES)))
+	$(TOP_FLOW)/route.tcl $(TOP_FLOW)/procs.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ROUTE_PASSES)))
 $(eval $(call top-stamp,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) \
 	$(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/procs.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ROUTE_PASSES)))
 $(eval $(call top-stamp,final,$(TOP_BUILD)/6_eco.odb $(wildcard $(TOP_CHANNEL_GDS)) $(TOP_ABSTRACT) \

@@ -97,18 +97,4 @@ if {![design_is_routed]} {
 }
 write_db $build/6_eco.odb
 
-# extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/6_eco.spef
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $build/6_eco.spef
-}
-
-set_case_analysis 0 [get_ports scan_en]
-tee -file $reports/6_eco_clocks.rpt {report_top_clocks {slow typ fast}}
-tee -file $reports/6_eco_timing.rpt {report_corner_slack {slow typ fast}}
-tee -file $reports/6_eco_timing.rpt -append report_hold_buffers
-tee -file $reports/6_eco_paths.rpt {report_worst_paths 5}
-tee -file $reports/6_eco_paths.rpt -append {report_worst_paths 5 min}
-tee -file $reports/6_eco_area.rpt report_block_use
+report_routed 6_eco

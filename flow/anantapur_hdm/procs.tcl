@@ -119,3 +119,24 @@ proc report_top_clocks {corners} {
     }
   }
 }
+
+# extracted timing and the reports of a routed stage, in functional mode
+# The database must be written first, because extraction drops the router's patches.
+proc report_routed {stem} {
+  set build $::env(TOP_BUILD_DIR)
+  set reports $build/reports
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build/$stem.spef
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner $build/$stem.spef
+  }
+
+  set_case_analysis 0 [get_ports scan_en]
+  tee -file $reports/${stem}_clocks.rpt {report_top_clocks {slow typ fast}}
+  tee -file $reports/${stem}_timing.rpt {report_corner_slack {slow typ fast}}
+  tee -file $reports/${stem}_timing.rpt -append report_hold_buffers
+  tee -file $reports/${stem}_paths.rpt {report_worst_paths 5}
+  tee -file $reports/${stem}_paths.rpt -append {report_worst_paths 5 min}
+  tee -file $reports/${stem}_area.rpt report_block_use
+}
