@@ -64,7 +64,7 @@ latest() {
 }
 
 channel_odb=${CHANNEL_ODB:-$(latest "$root/build/hdm_channel" 6_final 8_route 8_grt 7_cts)}
-top_odb=${TOP_ODB:-$(latest "$root/build/anantapur_hdm" 6_final 6_route 5_cts 4_place)}
+top_odb=${TOP_ODB:-$(latest "$root/build/anantapur_hdm" 6_final 6_eco 6_route 5_cts 4_place)}
 if [[ -z $channel_odb ]]; then
   note "no partition database from its clock tree or later under build/hdm_channel"
   finish 1
@@ -80,8 +80,10 @@ if [[ -z ${CHANNEL_SPEF+set} && $channel_stage =~ ^(8_route|6_final)$ ]]; then
   channel_spef=$root/build/hdm_channel/8_route.spef
 fi
 top_spef=${TOP_SPEF-}
-if [[ -z ${TOP_SPEF+set} && $top_stage =~ ^(6_route|6_final)$ ]]; then
+if [[ -z ${TOP_SPEF+set} && $top_stage == 6_route ]]; then
   top_spef=$root/build/anantapur_hdm/6_route.spef
+elif [[ -z ${TOP_SPEF+set} && $top_stage =~ ^(6_eco|6_final)$ ]]; then
+  top_spef=$root/build/anantapur_hdm/6_eco.spef
 fi
 
 # The tree stages name some clock buffers and their output nets alike, and a SPEF reader then takes the net's
@@ -164,7 +166,7 @@ netlist channel hdm_channel || finish 1
 netlist top anantapur_hdm || finish 1
 
 failed=0
-if [[ ! $top_stage =~ ^(5_cts|6_route|6_final)$ ]]; then
+if [[ ! $top_stage =~ ^(5_cts|6_route|6_eco|6_final)$ ]]; then
   note "the top ($top_stage) has no clock tree yet, so its clocks run through unbuffered nets"
   failed=1
 fi

@@ -46,7 +46,7 @@ done
 
 top_odb=${TOP_ODB:-}
 if [[ -z $top_odb ]]; then
-  for stage in 6_final 6_route 5_cts 4_place 3_pdn 2_floorplan; do
+  for stage in 6_final 6_eco 6_route 5_cts 4_place 3_pdn 2_floorplan; do
     if [[ -f $build/$stage.odb ]]; then
       top_odb=$build/$stage.odb
       break

@@ -16,9 +16,9 @@ case $level in
     default_timeout=1800
     ;;
   anantapur_hdm)
-    stages="6_final:final 6_route:route 5_cts:cts 4_place:place"
-    tree_stages="6_final 6_route 5_cts"
-    spef_name=6_route.spef
+    stages="6_final:final 6_eco:eco 6_route:route 5_cts:cts 4_place:place"
+    tree_stages="6_final 6_eco 6_route 5_cts"
+    spef_name=6_eco.spef
     limit=10
     default_timeout=5400
     ;;
@@ -103,7 +103,11 @@ for name in $tree_stages; do
 done
 
 spef=${SPEF-}
-if [[ -z ${SPEF+set} && ( $stage == *route || $stage == 6_final ) && -f $build/$spef_name ]]; then
+# the top's final database is the ECO's, whose extraction follows the routed stage's
+if [[ $level == anantapur_hdm && $stage == 6_route ]]; then
+  spef_name=6_route.spef
+fi
+if [[ -z ${SPEF+set} && ( $stage == *route || $stage == 6_eco || $stage == 6_final ) && -f $build/$spef_name ]]; then
   spef=$build/$spef_name
 fi
 

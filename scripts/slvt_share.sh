@@ -12,7 +12,7 @@ case $level in
     stages="6_final 8_route 8_grt 7_cts 6_dpl"
     ;;
   anantapur_hdm)
-    stages="6_final 6_route 5_cts 4_place"
+    stages="6_final 6_eco 6_route 5_cts 4_place"
     ;;
   *)
     echo "usage: scripts/slvt_share.sh hdm_channel|anantapur_hdm"
