@@ -289,10 +289,10 @@ proc registers_driving {inst pattern} {
     return $found
 }
 
-proc fence {name box insts} {
+proc fence {name box insts {type EXCLUSIVE}} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType $type
     odb::dbBox_create $region {*}[lmap value $box { expr {round($value * [$block getDbUnitsPerMicron])} }]
     set group [odb::dbGroup_create $region $name]
     foreach inst $insts {
@@ -313,6 +313,27 @@ dict for {index inst} $channels {
 }
 fence dispatch_register [list $dispatch_x0 $spine_y0 $core_x1 $spine_y1] $dispatch_registers
 puts $report "dispatch region: [llength $dispatch_registers] registers"
+
+# write-buffer logic
+# The write buffer's own logic must stay beside its macros. Left free at a density of 0.5, the global placer
+# put 11,000 of its cells in the west column north of the spine, 60 um from the macros, and global routing
+# overflowed across the write buffer and over the partitions. A region holds it from the first pair to the
+# bus register region, with a strip of the spine's west region in front, sized for its cells at 55%.
+# Other cells may share it.
+set write_buffer_cells {}
+set write_buffer_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match u_wbuf/* [$inst getName]] && ![$master isBlock] && [$inst getGroup] eq "NULL"} {
+        lappend write_buffer_cells $inst
+        set write_buffer_area [expr {$write_buffer_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+set write_buffer_rows [expr {2 * $ram_height * $pair_channel}]
+set write_buffer_strip [expr {ceil(max(0, 1.2 * $write_buffer_area / 0.55 - $write_buffer_rows) / $spine_height \
+    / $column_grid) * $column_grid}]
+fence write_buffer [list [expr {$buffer_x0 - $write_buffer_strip}] $spine_y0 $bus_x0 $spine_y1] $write_buffer_cells INCLUSIVE
+puts $report "write-buffer region: [llength $write_buffer_cells] cells, [format %.0f $write_buffer_area] um2, from x [format %.2f [expr {$buffer_x0 - $write_buffer_strip}]] to [format %.2f $bus_x0]"
 
 # controller pins
 # Each channel port sits on the die edge straight outside the partition pin that it connects to.
