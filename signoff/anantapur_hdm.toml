@@ -1,6 +1,8 @@
 include = "signoff/anantapur_hdm.limits.toml"
 design = "design.json"
 patience = 4
+# cfg_clk is core_clk divided by two outside the block, so the configuration paths are timed 2:1
+related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
 synth = "build/anantapur_hdm/1_synth.v"
