@@ -318,8 +318,9 @@ puts $report "dispatch region: [llength $dispatch_registers] registers"
 # The write buffer's own logic must stay beside its macros. Left free at a density of 0.5, the global placer
 # put 11,000 of its cells in the west column north of the spine, 60 um from the macros, and global routing
 # overflowed across the write buffer and over the partitions. A region holds it from the first pair to the
-# bus register region, with a strip of the spine's west region in front, sized for its cells at 55%.
-# Other cells may share it.
+# bus register region, with a strip of the spine's west region in front. The global placer inflates cells by
+# up to half for routability and places no other cell in a region, and a region sized for 55% before that
+# inflation diverged, so the strip is sized for 45% after it.
 set write_buffer_cells {}
 set write_buffer_area 0.0
 foreach inst [$block getInsts] {
@@ -330,7 +331,7 @@ foreach inst [$block getInsts] {
     }
 }
 set write_buffer_rows [expr {2 * $ram_height * $pair_channel}]
-set write_buffer_strip [expr {ceil(max(0, 1.2 * $write_buffer_area / 0.55 - $write_buffer_rows) / $spine_height \
+set write_buffer_strip [expr {ceil(max(0, 1.5 * $write_buffer_area / 0.45 - $write_buffer_rows) / $spine_height \
     / $column_grid) * $column_grid}]
 fence write_buffer [list [expr {$buffer_x0 - $write_buffer_strip}] $spine_y0 $bus_x0 $spine_y1] $write_buffer_cells INCLUSIVE
 puts $report "write-buffer region: [llength $write_buffer_cells] cells, [format %.0f $write_buffer_area] um2, from x [format %.2f [expr {$buffer_x0 - $write_buffer_strip}]] to [format %.2f $bus_x0]"
