@@ -317,10 +317,11 @@ puts $report "dispatch region: [llength $dispatch_registers] registers"
 # write-buffer logic
 # The write buffer's own logic must stay beside its macros. Left free at a density of 0.5, the global placer
 # put 11,000 of its cells in the west column north of the spine, 60 um from the macros, and global routing
-# overflowed across the write buffer and over the partitions. A region holds it from the first pair to the
-# bus register region, with a strip of the spine's west region in front. The global placer inflates cells by
-# up to half for routability and places no other cell in a region, and a region sized for 55% before that
-# inflation diverged, so the strip is sized for 45% after it.
+# overflowed across the write buffer and over the partitions. A region holds it in a strip of the spine's west
+# region in front of the first pair. The global placer counts neither macros nor removed rows inside a region,
+# and a region over the first two pairs diverged (GPL-0305), so the strip holds no macro. Other cells are kept
+# out of a region by the placer, and the strip is sized so that its cells, grown by a fifth in buffering and by
+# up to 42% in the placer's routability inflation, stay under the placement density of 0.5.
 set write_buffer_cells {}
 set write_buffer_area 0.0
 foreach inst [$block getInsts] {
@@ -330,11 +331,10 @@ foreach inst [$block getInsts] {
         set write_buffer_area [expr {$write_buffer_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
-set write_buffer_rows [expr {2 * $ram_height * $pair_channel}]
-set write_buffer_strip [expr {ceil(max(0, 1.5 * $write_buffer_area / 0.45 - $write_buffer_rows) / $spine_height \
-    / $column_grid) * $column_grid}]
-fence write_buffer [list [expr {$buffer_x0 - $write_buffer_strip}] $spine_y0 $bus_x0 $spine_y1] $write_buffer_cells INCLUSIVE
-puts $report "write-buffer region: [llength $write_buffer_cells] cells, [format %.0f $write_buffer_area] um2, from x [format %.2f [expr {$buffer_x0 - $write_buffer_strip}]] to [format %.2f $bus_x0]"
+set write_buffer_strip [expr {ceil(1.2 * 1.42 * $write_buffer_area / 0.5 / $spine_height / $column_grid) * $column_grid}]
+set write_buffer_x0 [expr {$buffer_x0 - $write_buffer_strip}]
+fence write_buffer [list $write_buffer_x0 $spine_y0 $buffer_x0 $spine_y1] $write_buffer_cells INCLUSIVE
+puts $report "write-buffer region: [llength $write_buffer_cells] cells, [format %.0f $write_buffer_area] um2, from x [format %.2f $write_buffer_x0] to [format %.2f $buffer_x0]"
 
 # controller pins
 # Each channel port sits on the die edge straight outside the partition pin that it connects to.
