@@ -69,6 +69,11 @@ hold-record:
 slvt-share:
 	taskset -c $(OWN_CHECK_CPU) scripts/slvt_share.sh $(LEVEL)
 
+# the top's supply feed points in its sign-off configuration, from the power grid stage's bump list
+.PHONY: power-sources
+power-sources: $(TOP_BUILD)/3_pdn.odb
+	python3 scripts/power_sources.py $(TOP_BUILD)/3_pdn_sources.tsv signoff/anantapur_hdm.toml
+
 floorplan-widths:
 	taskset -c $(OWN_CHECK_CPU) scripts/floorplan_widths.sh $(or $(LEVEL),anantapur_hdm)
 
