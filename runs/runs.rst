@@ -98,6 +98,26 @@ the stage was not reached.
      - 137,378 after pass 2 (203,503 after pass 0), not converging
      - 7,266 hold buffers (4.50%) from the tree stage
 
+   * - T7
+     - anantapur_hdm
+     - global routing on a die 19.4 um wider; stopped at the overflow limit
+     - -452.2 (core_clk, after the tree, estimated wires)
+     - -334,295 (core_clk, after the tree)
+     - -11.7 at FF after the tree's hold repair
+     - 13,911 after 15 passes (21,768 in the router's total)
+     - \-
+     - 16,287 um2 of cells after the tree, 5,337 hold buffers (3.34%)
+
+   * - T7a
+     - anantapur_hdm
+     - T6's global route, 3 detailed passes, GDS, whole sign-off run (fail)
+     - -599.9 (core_clk, sign-off, extracted)
+     - -2,506,000 (sign-off, 8,319 endpoints)
+     - -192.8 at FF func, -566.3 at SS shift (sign-off)
+     - as T6
+     - 137,378 after pass 2; sign-off 29,836 shorts, 277,064 DRC markers
+     - as T6
+
    * - R9
      - hdm_channel
      - static drop on the routed layout of P2, 4.24 mV (0.67%) on VDD and 4.09 mV
@@ -127,3 +147,4 @@ Records
 - `R9: static drop of the routed partition <r9_routed_drop.rst>`_
 - `T5: top with its logic kept in the spine and the west column <t5_top_route.rst>`_
 - `T6: top routed from the T5 clock tree <t6_top_route.rst>`_
+- `T7: top with a wider die, and the first sign-off run of the top <t7_top_route.rst>`_
