@@ -13,9 +13,12 @@ protected write data. It is built in ASAP7 for a 1.0 GHz core clock at SS, 0.63 
 
 The design is **not signed off**. Both levels are synthesised and placed at full size,
 and the RTL is frozen. The partition is routed to GDS (record P2) and has had a whole
-sign-off run. The top is globally routed with 242 overflow left in one column of tiles
-(record T6). Its detailed routing did not converge (137,378 violations after three
-passes) and was stopped, so its GDS and sign-off runs are open.
+sign-off run. The top has had one whole sign-off run in both modes (T7a), on a layout
+whose detailed routing was stopped after three passes at 137,378 violations (T6), so it
+fails routing, DRC, LVS and timing; its misses stand in `signoff/pending`. The die is
+now 19.4 um wider so that the logic can spread (T7), and the next top run holds the
+write buffer's logic beside its macros, since its global route overflowed by 13,911
+without that (record T7).
 
 ## Targets and results
 
@@ -29,16 +32,16 @@ passes) and was stopped, so its GDS and sign-off runs are open.
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | B3 |
 | Partition setup, placed, slow corner | within about 5% of the period | +301.5 ps ch_clk, +372.7 ps core_clk | P1 |
 | Top setup, placed, slow corner | within about 5% of the period | -49.0 ps core_clk, -5.3 ps write-buffer macro pins, with scan (T3); -132.6 ps with the logic kept out of the partition gaps (T5) | T3, T5 |
-| Top global route | no overflow | 242 after 15 passes (313 in the router's own total), in one column of tiles at the bus register region's east edge; T5 had 9,269 with more of each layer held back | T6, T5 |
+| Top global route | no overflow | 13,911 after 15 passes on the wider die, with the write buffer's logic placed far from its macros (T7); 242 on the old die, in one column of tiles at the bus register region's east edge (T6) | T7, T6 |
 | Partition size | 22,000 cells planned | 12,023 after synthesis | P1 |
 | Top size | at most 57,000 cells (1.5 times the planned 38,000) | 80,358 without buffers and ties (91,547 in all) | T3, A1 |
 | Partition utilization at the floorplan | 53% | 53.9% | P1 |
 | Top channels between partitions | at most 12 um | 11.61 um | O2 |
-| Setup and hold in both modes at SS and FF, hold at TT | met | partition routed: setup +165.4 / +58.6 ps (core_clk / ch_clk, SS), func hold -7.9 ps at FF on ch_clk, shift hold -169.8 ps at SS; top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6), not routed in detail | P2, T5, T6 |
-| Hold buffers | under 8% a partition, 10% at the top | 7.73% in the routed partition; 4.52% in the top after its clock tree, shift paths included | P2, T5 |
-| core_clk tree | 600 ps insertion, 100 ps skew | 637.1 ps mean, 152.7 ps skew over both levels at SS (top after its clock tree, estimated wires) | T5 |
+| Setup and hold in both modes at SS and FF, hold at TT | met | partition routed: setup +165.4 / +58.6 ps (core_clk / ch_clk, SS), func hold -7.9 ps at FF on ch_clk, shift hold -169.8 ps at SS; top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6); top sign-off on the unfinished route: setup -599.9 ps at SS, func hold -192.8 ps at FF, shift hold -566.3 ps at SS (T7a) | P2, T5, T6, T7a |
+| Hold buffers | under 8% a partition, 10% at the top | 7.73% in the routed partition; 3.34% in the top after its clock tree on the wider die, shift paths included (4.50% in T5) | P2, T7 |
+| core_clk tree | 600 ps insertion, 100 ps skew | 617.2 ps mean, 129.8 ps skew over the top's flops and 151.6 ps over both levels at SS (top after its clock tree, estimated wires) | T7 |
 | ch_clk trees | 350 ps insertion, 80 ps skew | 378.0 ps, 96.5 ps in the routed partition at SS | P2 |
-| SLVT share | at most 28% of cells a level | 12.1% routed partition, 13.7% top after its clock tree | O2, T5 |
+| SLVT share | at most 28% of cells a level | 12.1% routed partition, 13.6% routed top | O2, T7a |
 | Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% in its sign-off run (fed over its M6 pins), 0.67% fed only at the top's M7 crossings; top not measured | P2 sign-off, R9 |
 
 Runs and their records are in `runs/`, with the table of runs in "Runs". The
@@ -48,23 +51,21 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 
 ## Open items
 
-- The top's detailed routing on the T6 global route stopped at 137,378 violations after
-  three passes, spread over M2 to M7, so the logic region needs more routing room than
-  the global route's margins give it (record T6). The GDS, the hand-off views, the
-  top's sign-off runs in both modes and the scan shift simulation of the routed netlist
-  wait on it. The scan shift check passes on the top's clock-tree database (O1).
-- 242 global-route overflow remains at the bus register region's east edge (T6). The
-  global-route stage lets up to 500 go on to detailed routing.
-- Hold at the top is not repaired on routed parasitics. With global-route parasitics
-  it misses by up to 177.2 ps at FF (T6), mostly on scan shift paths; a repair at that
-  stage had not finished after 2 hours 15 minutes, so hold is left to an ECO on the
-  routed database.
-- The top misses setup by 307.6 ps after its tree and 498.9 ps at global route, at
-  the request buffer's clock-gate enables and the registers behind them. One long net
-  of the free registers' tree delays its leaf buffers by about 250 ps at SS with
-  global-route parasitics, and the enable logic is deep, so both the tree (buffers
-  along long clock wires) and the RTL need work (record T6). core_clk skew is 152.7 ps
-  against 100 with the tree's own estimate (T5).
+- The top's detailed routing has not converged. On the old die it stopped at 137,378
+  violations after three passes (T6, T7a). On the wider die the global route overflowed
+  by 13,911, because the global placer put the write buffer's logic in the west column
+  north of the spine (T7); the floorplan now holds that logic in a region in front of
+  the first macro pair, and that run (T9) has not reached global routing.
+- Hold at the top is repaired on the routed database by the ECO stage (`make top-eco`),
+  which has not run yet. On the unfinished route, sign-off reads func hold -192.8 ps at
+  FF and shift hold -566.3 ps at SS (T7a).
+- The top misses setup by 452.2 ps after its tree on the wider die, now at the write
+  buffer's mover to its macros (T7), and by 599.9 ps in sign-off at the request buffer's
+  clock-gate enables (T7a). The enable logic is deeper than the cycle, so the RTL needs
+  work there (record T6).
+- The sign-off configuration's fixes after T7a (related clocks, allowed port bits,
+  supply feed points) have been run only as single checks: crossings passed on the T7a
+  layout; grid and ir with the feed points have not run.
 - The top is 1.4 times the sign-off's size bar (80,358 cells against 57,000), mostly in
   the request buffer (records A1 and T3).
 - The partition misses hold in shift mode (-169.8 ps), clock and signal slew, and its
@@ -72,8 +73,12 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 - Four mutants survive at the top and three in the partition's draw, each explained in
   record B3. The data mover's spacing of one line a partition every two core cycles has
   no check, since the bench may not reach inside the design.
-- `signoff/pending` lists each open sign-off item of the partition with its figure.
-  The top has had no whole sign-off run.
+- `runs/signoff.csv` has no figures of the top, the hand-off views of the top and
+  `make signoff` have not run end to end, and the top's routed drop analysis and flat
+  timing have not run on a routed top.
+- The top's tree, repair and global-route stages still carry their own copies of the
+  fence and clock-report procedures that `flow/anantapur_hdm/procs.tcl` holds for the
+  route and ECO stages, because moving them would re-run those stages.
 
 ## RTL freeze
 
