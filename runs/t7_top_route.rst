@@ -128,7 +128,8 @@ Three of these were the configuration's, and are fixed for the next run. cfg_clk
 core_clk divided by two with aligned edges (specification, section Clocks and modes),
 so the two are now ``related_clocks``, and a crossings-only run on the T7a layout then
 passed. The configuration port's OKAY responses, its ignored byte offset and the top
-byte of write data, which no register has, are listed under ``[[allow]]``. The supplies
+byte of write data, which no register has, are listed under ``[[allow]]``, and a
+structure-only run on the T7a layout then passed. The supplies
 are fed at the points under the bumps that the power grid stage writes
 (``make power-sources``).
 
