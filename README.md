@@ -64,8 +64,9 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   clock-gate enables (T7a). The enable logic is deeper than the cycle, so the RTL needs
   work there (record T6).
 - The sign-off configuration's fixes after T7a (related clocks, allowed port bits,
-  supply feed points) have been run only as single checks: crossings passed on the T7a
-  layout; grid and ir with the feed points have not run.
+  supply feed points) have been run only as single checks: crossings and structure
+  passed on the T7a layout. Grid and ir with the feed points have not run, since the
+  points follow the wider die and T7a has the old one.
 - The top is 1.4 times the sign-off's size bar (80,358 cells against 57,000), mostly in
   the request buffer (records A1 and T3).
 - The partition misses hold in shift mode (-169.8 ps), clock and signal slew, and its
