@@ -136,11 +136,16 @@ are fed at the points under the bumps that the power grid stage writes
 The own checks on the T7a layout: the SLVT share is 13.6% of 111,104 cells (pass).
 The hold record fails, as sign-off's slack does: func hold -192.8 ps at FF on 2,629
 core_clk endpoints, mostly scan inputs, and cfg_clk to core_clk -192.0 ps on
-``u_flit_rx/timer_q``; hold buffers are T5's 7,266 (4.50%).
+``u_flit_rx/timer_q``; hold buffers are T5's 7,266 (4.50%). Flat timing across both
+levels fails. core_clk reaches the registers of both levels at 742.9 ps on average with
+327.3 ps of skew at SS (top registers 658.8 to 986.2 ps), which is T6's tree with its
+long net routed. Each ch_clk keeps the routed partition's 96.5 ps of skew. Flat setup
+at SS misses by 660.3 ps on core_clk and by about 330 ps on each ch_clk, at the issue
+unit's skid clock gate inside every partition, which the partition's own run meets.
 
 Not run
 -------
 
 Hold repair on the routed T7a layout (the ECO stage came after it), the routed drop
-analysis, flat timing, and the hand-off views. T7's own detailed routing was not
+analysis of the top, and the hand-off views. T7's own detailed routing was not
 started, because its global route overflowed.
