@@ -135,7 +135,10 @@ are fed at the points under the bumps that the power grid stage writes
 
 The own checks on the T7a layout: the scan shift simulation of the routed netlist
 passes (19 chains, 14,242 top and 33,816 partition flops, 20,161 shifts), and the SLVT
-share is 13.6% of 111,104 cells (pass).
+share is 13.6% of 111,104 cells (pass). The four-state reset check ran on the top's
+synthesized netlist for the first time and passes: no control output is unknown in 2,780
+samples from core cycle 21, with only data bits unknown at the end (17 of ``lnk_*``, 32
+of ``s_axil_*``, 2,048 of the ``mcN_wdata`` buses).
 The hold record fails, as sign-off's slack does: func hold -192.8 ps at FF on 2,629
 core_clk endpoints, mostly scan inputs, and cfg_clk to core_clk -192.0 ps on
 ``u_flit_rx/timer_q``; hold buffers are T5's 7,266 (4.50%). Flat timing across both

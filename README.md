@@ -79,7 +79,7 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   run. Flat timing on the unfinished route (T7a) fails: core_clk skew 327.3 ps over
   both levels at SS, and about -330 ps of setup at each partition's skid clock gate,
   which the partition's own run meets. The scan shift simulation passes on the routed
-  T7a netlist.
+  T7a netlist, and the four-state reset check on the top's netlist (T7a).
 - The top's tree, repair and global-route stages still carry their own copies of the
   fence and clock-report procedures that `flow/anantapur_hdm/procs.tcl` holds for the
   route and ECO stages, because moving them would re-run those stages.
