@@ -39,7 +39,7 @@ $(eval $(call top-stamp,synth,$(TOP_RTL) $(TOP_ABSTRACT) $(TOP_FLOW)/config.mk,d
 $(eval $(call top-stamp,floorplan,$(TOP_BUILD)/1_synth.v $(TOP_ABSTRACT) $(TOP_SETTINGS) $(TOP_FLOW)/floorplan.tcl))
 $(eval $(call top-stamp,pdn,$(TOP_BUILD)/2_floorplan.odb $(TOP_SETTINGS) $(TOP_FLOW)/pdn.tcl))
 $(eval $(call top-stamp,scan,$(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/scan.tcl flow/scripts/scan.tcl))
-$(eval $(call top-stamp,place,$(TOP_BUILD)/3_scan.odb $(TOP_ABSTRACT) $(TOP_SETTINGS) $(TOP_FLOW)/place.tcl flow/scripts/scan.tcl \
+$(eval $(call top-stamp,place,$(TOP_BUILD)/3_scan.odb $(TOP_ABSTRACT) $(TOP_SETTINGS) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/procs.tcl flow/scripts/scan.tcl \
 	constraints/anantapur_hdm.func.sdc))
 $(eval $(call top-stamp,picture,$(TOP_BUILD)/4_place.odb $(TOP_SETTINGS) $(TOP_FLOW)/picture.tcl))
 $(eval $(call top-stamp,ir-early,$(TOP_BUILD)/4_place.odb $(TOP_SETTINGS) $(TOP_FLOW)/ir_early.tcl))

@@ -289,10 +289,10 @@ proc registers_driving {inst pattern} {
     return $found
 }
 
-proc fence {name box insts {type EXCLUSIVE}} {
+proc fence {name box insts} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType $type
+    $region setRegionType EXCLUSIVE
     odb::dbBox_create $region {*}[lmap value $box { expr {round($value * [$block getDbUnitsPerMicron])} }]
     set group [odb::dbGroup_create $region $name]
     foreach inst $insts {
@@ -319,9 +319,10 @@ puts $report "dispatch region: [llength $dispatch_registers] registers"
 # put 11,000 of its cells in the west column north of the spine, 60 um from the macros, and global routing
 # overflowed across the write buffer and over the partitions. A region holds it in a strip of the spine's west
 # region in front of the first pair. The global placer counts neither macros nor removed rows inside a region,
-# and a region over the first two pairs diverged (GPL-0305), so the strip holds no macro. Other cells are kept
-# out of a region by the placer, and the strip is sized so that its cells, grown by a fifth in buffering and by
-# up to 42% in the placer's routability inflation, stay under the placement density of 0.5.
+# and a region over the first two pairs diverged (GPL-0305), so the strip holds no macro. The global placer
+# keeps other cells out of a region, so the region is a fence like the others, and the legalizer then takes the
+# repair buffers placed in it once they have joined its group. The strip is sized so that its cells, grown by a
+# fifth in buffering and by up to 42% in the placer's routability inflation, stay under the density of 0.5.
 set write_buffer_cells {}
 set write_buffer_area 0.0
 foreach inst [$block getInsts] {
@@ -333,7 +334,7 @@ foreach inst [$block getInsts] {
 }
 set write_buffer_strip [expr {ceil(1.2 * 1.42 * $write_buffer_area / 0.5 / $spine_height / $column_grid) * $column_grid}]
 set write_buffer_x0 [expr {$buffer_x0 - $write_buffer_strip}]
-fence write_buffer [list $write_buffer_x0 $spine_y0 $buffer_x0 $spine_y1] $write_buffer_cells INCLUSIVE
+fence write_buffer [list $write_buffer_x0 $spine_y0 $buffer_x0 $spine_y1] $write_buffer_cells
 puts $report "write-buffer region: [llength $write_buffer_cells] cells, [format %.0f $write_buffer_area] um2, from x [format %.2f $write_buffer_x0] to [format %.2f $buffer_x0]"
 
 # controller pins

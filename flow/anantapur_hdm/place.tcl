@@ -1,5 +1,6 @@
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/../scripts/scan.tcl
+source [file dirname [info script]]/procs.tcl
 read_db $::env(TOP_BUILD_DIR)/3_scan.odb
 read_sdc $::env(TOP_FUNC_SDC)
 # scan_en is let go, so that its net is repaired and the scan paths are timed like the others
@@ -111,6 +112,7 @@ repair_design
 repair_timing -setup -repair_tns 20 -max_passes 10
 
 # legalization
+fence_new_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
