@@ -75,7 +75,15 @@ first two pairs made the global placer diverge twice (GPL-0305, overflow held at
 in the region while its penalty grew), because the placer counts neither the macros
 nor the removed rows inside a region. The region is now a strip of the spine's west
 region in front of the first pair (x 74.5 to 138.4 um), sized for the region's cells
-after buffering and the placer's routability inflation. That run is T9.
+after buffering and the placer's routability inflation.
+
+With that strip (T9) the global placer converged, with 23.7% of routability
+inflation, but legalization then failed on 933 cells (DPL-0036): 420 of the write
+buffer's own and most of the rest repair buffers (``place*``, ``load_slew*``) that
+repair had put inside the region without making them members of its group. The region
+is now a fence like the bus and dispatch regions, and the place stage adds new cells
+inside a fence to its group before legalization, as the later stages already did. That
+placement had not finished when this record was written.
 
 T7a: detailed routing and sign-off on T6's global route
 -------------------------------------------------------

@@ -16,8 +16,8 @@ and the RTL is frozen. The partition is routed to GDS (record P2) and has had a 
 sign-off run. The top has had one whole sign-off run in both modes (T7a), on a layout
 whose detailed routing was stopped after three passes at 137,378 violations (T6), so it
 fails routing, DRC, LVS and timing; its misses stand in `signoff/pending`. The die is
-now 19.4 um wider so that the logic can spread (T7), and the next top run holds the
-write buffer's logic beside its macros, since its global route overflowed by 13,911
+now 19.4 um wider so that the logic can spread (T7), and the top's placement now holds
+the write buffer's logic beside its macros, since its global route overflowed by 13,911
 without that (record T7).
 
 ## Targets and results
@@ -54,8 +54,9 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 - The top's detailed routing has not converged. On the old die it stopped at 137,378
   violations after three passes (T6, T7a). On the wider die the global route overflowed
   by 13,911, because the global placer put the write buffer's logic in the west column
-  north of the spine (T7); the floorplan now holds that logic in a region in front of
-  the first macro pair, and that run (T9) has not reached global routing.
+  north of the spine (T7). The floorplan now holds that logic in a fence in front of
+  the first macro pair; the first such run (T9) failed legalization on repair buffers
+  inside the region, and its repeat has not reached global routing (record T7).
 - Hold at the top is repaired on the routed database by the ECO stage (`make top-eco`),
   which has not run yet. On the unfinished route, sign-off reads func hold -192.8 ps at
   FF and shift hold -566.3 ps at SS (T7a).
