@@ -82,8 +82,10 @@ inflation, but legalization then failed on 933 cells (DPL-0036): 420 of the writ
 buffer's own and most of the rest repair buffers (``place*``, ``load_slew*``) that
 repair had put inside the region without making them members of its group. The region
 is now a fence like the bus and dispatch regions, and the place stage adds new cells
-inside a fence to its group before legalization, as the later stages already did. That
-placement had not finished when this record was written.
+inside a fence to its group before legalization, as the later stages already did. Its
+repeat (T9b) placed the same way (23.7% inflation) and legalized every write-buffer
+cell, but legalization still failed on 264 cells: 225 repair buffers (``place*``), 38
+of the request buffer's cells and one wire buffer. Where they stand has not been read.
 
 T7a: detailed routing and sign-off on T6's global route
 -------------------------------------------------------

@@ -55,8 +55,9 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   violations after three passes (T6, T7a). On the wider die the global route overflowed
   by 13,911, because the global placer put the write buffer's logic in the west column
   north of the spine (T7). The floorplan now holds that logic in a fence in front of
-  the first macro pair; the first such run (T9) failed legalization on repair buffers
-  inside the region, and its repeat has not reached global routing (record T7).
+  the first macro pair. With that fence the write buffer's cells legalize, but
+  legalization still fails on 264 other cells, mostly repair buffers (T9b), so the
+  top has not been placed on the wider die with the fence (record T7).
 - Hold at the top is repaired on the routed database by the ECO stage (`make top-eco`),
   which has not run yet. On the unfinished route, sign-off reads func hold -192.8 ps at
   FF and shift hold -566.3 ps at SS (T7a).
