@@ -16,9 +16,9 @@ and the RTL is frozen. The partition is routed to GDS (record P2) and has had a 
 sign-off run. The top has had one whole sign-off run in both modes (T7a), on a layout
 whose detailed routing was stopped after three passes at 137,378 violations (T6), so it
 fails routing, DRC, LVS and timing; its misses stand in `signoff/pending`. The die is
-now 19.4 um wider so that the logic can spread (T7), and the top's placement now holds
-the write buffer's logic beside its macros, since its global route overflowed by 13,911
-without that (record T7).
+now 19.4 um wider so that the logic can spread (T7), and the floorplan fences the write
+buffer's logic beside its macros, since the global route overflowed by 13,911 without
+that (record T7); the top has not yet legalized with that fence (T9b).
 
 ## Targets and results
 
