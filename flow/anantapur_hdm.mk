@@ -41,6 +41,8 @@ $(eval $(call top-stamp,pdn,$(TOP_BUILD)/2_floorplan.odb $(TOP_SETTINGS) $(TOP_F
 $(eval $(call top-stamp,scan,$(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/scan.tcl flow/scripts/scan.tcl))
 $(eval $(call top-stamp,place,$(TOP_BUILD)/3_scan.odb $(TOP_ABSTRACT) $(TOP_SETTINGS) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/procs.tcl flow/scripts/scan.tcl \
 	constraints/anantapur_hdm.func.sdc))
+$(eval $(call top-stamp,legalize,$(TOP_BUILD)/4_place_global.odb $(TOP_ABSTRACT) $(TOP_SETTINGS) $(TOP_FLOW)/legalize.tcl \
+	$(TOP_FLOW)/procs.tcl $(TOP_FLOW)/legalization.tcl constraints/anantapur_hdm.func.sdc))
 $(eval $(call top-stamp,picture,$(TOP_BUILD)/4_place.odb $(TOP_SETTINGS) $(TOP_FLOW)/picture.tcl))
 $(eval $(call top-stamp,ir-early,$(TOP_BUILD)/4_place.odb $(TOP_SETTINGS) $(TOP_FLOW)/ir_early.tcl))
 
@@ -51,7 +53,7 @@ define top-stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/stage_times.txt
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-ir-early FORCE
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-legalize top-ir-early FORCE
 FORCE:
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -75,14 +77,19 @@ top-scan: $(TOP_BUILD)/3_scan.odb
 $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/scan.inputs
 	$(call top-stage,scan,3_scan)
 
+# global placement, scan stitching and repair, then legalization as a stage of its own
 top-place: $(TOP_BUILD)/4_place.png
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/place.inputs
+$(TOP_BUILD)/4_place_global.odb: $(TOP_BUILD)/place.inputs
 	$(call top-stage,place,4_place)
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/legalize.inputs
+	$(call top-stage,legalize,4_legalize)
 
 # pictures and heat maps need the GUI, which draws offscreen here. The GUI once hung for hours at the top, so
 # the stage has a time limit, which ends the whole process group.
 $(TOP_BUILD)/4_place.png: $(TOP_BUILD)/picture.inputs
 	$(call top-stage,picture,4_place_picture,OR_ARGS=-gui QT_QPA_PLATFORM=offscreen,timeout 1800)
+
+top-legalize: $(TOP_BUILD)/4_place.odb
 
 top-ir-early: $(TOP_BUILD)/5_ir_early.rpt
 $(TOP_BUILD)/5_ir_early.rpt: $(TOP_BUILD)/ir-early.inputs
@@ -91,18 +98,18 @@ $(TOP_BUILD)/5_ir_early.rpt: $(TOP_BUILD)/ir-early.inputs
 # clock tree, routing and the final layout
 TOP_TYPICAL_VIEW = $(TOP_CHANNEL_DIR)/hdm_channel_typ.lib
 $(eval $(call top-stamp,cts,$(TOP_BUILD)/4_place.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
-	$(TOP_FLOW)/cts.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc))
+	$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc))
 $(eval $(call top-stamp,repair,$(TOP_BUILD)/5_cts.odb $(TOP_ABSTRACT) $(TOP_SETTINGS) \
-	$(TOP_FLOW)/repair.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc))
+	$(TOP_FLOW)/repair.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc))
 # Overflow up to TOP_GRT_OVERFLOW_LIMIT goes on to detailed routing (see grt.tcl); T5's probes left 239.
 TOP_GRT_OVERFLOW_LIMIT ?= 500
 $(eval $(call top-stamp,grt,$(TOP_BUILD)/5_repair.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
-	$(TOP_FLOW)/grt.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,overflow_limit $(TOP_GRT_OVERFLOW_LIMIT)))
+	$(TOP_FLOW)/grt.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,overflow_limit $(TOP_GRT_OVERFLOW_LIMIT)))
 TOP_ROUTE_PASSES ?= 40
 $(eval $(call top-stamp,route,$(TOP_BUILD)/6_grt.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
 	$(TOP_FLOW)/route.tcl $(TOP_FLOW)/procs.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ROUTE_PASSES)))
 $(eval $(call top-stamp,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) \
-	$(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/procs.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ROUTE_PASSES)))
+	$(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ROUTE_PASSES)))
 $(eval $(call top-stamp,final,$(TOP_BUILD)/6_eco.odb $(wildcard $(TOP_CHANNEL_GDS)) $(TOP_ABSTRACT) \
 	$(TOP_SETTINGS) $(TOP_FLOW)/final.tcl))
 

@@ -1,4 +1,6 @@
 source [file dirname [info script]]/../scripts/reports.tcl
+source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/legalization.tcl
 
 source $::env(PLATFORM_TCL)
 define_corners slow typ fast
@@ -27,39 +29,6 @@ foreach pattern $::env(DONT_USE_CELLS) {
   }
 }
 set_dont_use $dont_use
-
-# new cells inside a fence
-# Clock and repair buffers join no group, so the legalizer would push those of the bus and dispatch
-# registers out of their fences and across the write buffer. Each one placed inside a fence joins its group.
-proc fence_new_cells {} {
-  set block [ord::get_db_block]
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} {
-      continue
-    }
-    set box [lindex [$region getBoundaries] 0]
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
-
-# clock arrival at a pin, midway between early and late, once timing is up to date
-proc arrival_at {pin clock corner} {
-  sta::worst_slack_cmd max
-  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  if {![dict exists $arrivals $clock $corner]} {
-    return ""
-  }
-  dict get $arrivals $clock $corner
-}
 
 # clock gates
 # each ICGx1 drives the root of its own subtree, so it is sized to its load before the tree is built
@@ -135,20 +104,7 @@ delay_clock cfg_clk [mean_clock_arrival core_clk slow]
 # tap from which its flops, behind the tree of its abstract, line up with the top's flops; a write-buffer
 # macro is clocked 50 ps ahead of the flops, which covers its hold time on the write side. The estimate
 # adds 0.2 ps/um of wire and 20 ps for the macro's own buffer, and a late tap costs more than an early one.
-proc partition_tree {pin corner} {
-  set view [dict get {slow hdm_channel_slow.lib typ hdm_channel_typ.lib fast hdm_channel_fast.lib} $corner]
-  set stream [open $::env(CHANNEL_DIR)/$view]
-  set text [read $stream]
-  close $stream
-  set start [string first "pin(\"$pin\")" $text]
-  foreach side {min max} {
-    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $side]
-    regexp -start $start $pattern $text -> value
-    lappend delays $value
-  }
-  return $delays
-}
-
+# The partition's tree delay comes from partition_tree in procs.tcl.
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -255,85 +211,11 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 utl::report "macro clocks: $delay_count delay buffers"
-fence_new_cells
-detailed_placement
+legalize_cells
 estimate_parasitics -placement
 
 # clock report
 # the clocks are final here; timing repair adds no clock buffer
-proc report_top_clocks {corners} {
-  utl::report [format "%-6s %-10s %8s %8s %8s %8s" corner clock "mean ps" "min ps" "max ps" "skew ps"]
-  foreach clock {core_clk cfg_clk} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    foreach corner $corners {
-      set times [lmap arrival [dict values $pins] { expr {1e12 * [dict get $arrival $corner]} }]
-      set least [tcl::mathfunc::min {*}$times]
-      set most [tcl::mathfunc::max {*}$times]
-      utl::report [format "%-6s %-10s %8.1f %8.1f %8.1f %8.1f" $corner $clock \
-        [expr {1e12 * [dict get $means $corner]}] $least $most [expr {$most - $least}]]
-    }
-  }
-
-  utl::report [format "\n%-44s %-8s %-6s %8s %8s %8s %8s %10s" macro clock corner "pin ps" "min ps" "max ps" \
-    "mean ps" "offset ps"]
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set macros [dict create fakeram_256x128 {} hdm_channel {}]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $macros $master]} {
-      dict lappend macros $master [$inst getName]
-    }
-  }
-  set rams [lsort [dict get $macros fakeram_256x128]]
-  set partitions [lsort [dict get $macros hdm_channel]]
-  foreach corner $corners {
-    set mean [expr {1e12 * [dict get $means $corner]}]
-    foreach inst $rams {
-      set pin [arrival_at $inst/clk core_clk $corner]
-      if {$pin eq ""} {
-        utl::report "$inst: not clocked"
-        continue
-      }
-      set pin [expr {1e12 * $pin}]
-      utl::report [format "%-44s %-8s %-6s %8.1f %8s %8s %8s %10.1f" $inst core_clk $corner $pin - - - \
-        [expr {$pin - $mean}]]
-    }
-    # a partition's flops are reached its abstract's own tree delay after its clock pin
-    lassign [partition_tree core_clk $corner] least most
-    set flops [lmap arrival [dict values $pins] { expr {1e12 * [dict get $arrival $corner]} }]
-    set earliest [tcl::mathfunc::min {*}$flops]
-    set latest [tcl::mathfunc::max {*}$flops]
-    foreach inst $partitions {
-      set pin [arrival_at $inst/core_clk core_clk $corner]
-      if {$pin eq ""} {
-        utl::report "$inst: not clocked"
-        continue
-      }
-      set pin [expr {1e12 * $pin}]
-      set inner [expr {$pin + ($least + $most) / 2}]
-      utl::report [format "%-44s %-8s %-6s %8.1f %8.1f %8.1f %8.1f %10.1f" $inst core_clk $corner $pin \
-        [expr {$pin + $least}] [expr {$pin + $most}] $inner [expr {$inner - $mean}]]
-      set earliest [expr {min($earliest, $pin + $least)}]
-      set latest [expr {max($latest, $pin + $most)}]
-    }
-    utl::report [format "%s core_clk: top flops %.1f to %.1f ps, both levels %.1f to %.1f ps, skew %.1f ps" \
-      $corner [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] $earliest $latest \
-      [expr {$latest - $earliest}]]
-    lassign [partition_tree ch_clk $corner] least most
-    foreach inst $partitions {
-      regexp {(\d+)$} $inst -> channel
-      set pin [arrival_at $inst/ch_clk ch_clk$channel $corner]
-      if {$pin eq ""} {
-        utl::report "$inst: not clocked"
-        continue
-      }
-      set pin [expr {1e12 * $pin}]
-      utl::report [format "%-44s %-8s %-6s %8.1f %8.1f %8.1f %8.1f" $inst ch_clk$channel $corner $pin \
-        [expr {$pin + $least}] [expr {$pin + $most}] [expr {$pin + ($least + $most) / 2}]]
-    }
-  }
-}
-
 set reports $build/reports
 file mkdir $reports
 tee -file $reports/5_cts_clocks.rpt {report_top_clocks {slow typ fast}}
@@ -353,8 +235,7 @@ estimate_parasitics -placement
 unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin 0
 set_dont_use {HB*xp67_ASAP7*}
-fence_new_cells
-detailed_placement
+legalize_cells
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

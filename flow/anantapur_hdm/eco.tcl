@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../scripts/reports.tcl
 source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/legalization.tcl
 
 source $::env(PLATFORM_TCL)
 define_corners slow typ fast
@@ -61,8 +62,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "eco: [llength $changed] new or resized cells"
-fence_new_cells
-detailed_placement
+legalize_cells
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

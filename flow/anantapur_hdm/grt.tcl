@@ -1,4 +1,6 @@
 source [file dirname [info script]]/../scripts/reports.tcl
+source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/legalization.tcl
 
 source $::env(PLATFORM_TCL)
 define_corners slow typ fast
@@ -32,28 +34,6 @@ foreach pattern $::env(DONT_USE_CELLS) {
   }
 }
 set_dont_use $dont_use
-
-# new cells inside a fence
-# repair buffers join no group, so each one placed inside a fence joins its group before legalization
-proc fence_new_cells {} {
-  set block [ord::get_db_block]
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} {
-      continue
-    }
-    set box [lindex [$region getBoundaries] 0]
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
 
 # overflow by area
 # The router's overflow markers are counted where their tile's centre lies: over the partitions, whose
@@ -173,8 +153,7 @@ if {$overflow > $overflow_limit} {
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-fence_new_cells
-detailed_placement
+legalize_cells
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_grt_incremental_congestion.rpt
 check_placement -verbose
 estimate_parasitics -global_routing

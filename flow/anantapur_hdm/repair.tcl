@@ -1,4 +1,6 @@
 source [file dirname [info script]]/../scripts/reports.tcl
+source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/legalization.tcl
 
 # Electrical rules are repaired in a session of its own with the slow corner alone, between the tree and
 # global routing. Hold is repaired at all three corners in the global-route stage.
@@ -27,27 +29,6 @@ foreach pattern $::env(DONT_USE_CELLS) {
 }
 set_dont_use $dont_use
 
-# new cells inside a fence
-proc fence_new_cells {} {
-  set block [ord::get_db_block]
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} {
-      continue
-    }
-    set box [lindex [$region getBoundaries] 0]
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
-
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 tee -file $reports/5_repair_timing.rpt {report_corner_slack {slow}}
@@ -62,8 +43,7 @@ repair_design
 # endpoints, 10 passes) had made no step after 40 minutes, since 6,795 endpoints fail and the worst paths
 # are the request buffer's clock-gate enables and the registers behind those gates, whose logic is deeper
 # than the cycle less the gates' clock lead (record T5). Those misses belong to the RTL.
-fence_new_cells
-detailed_placement
+legalize_cells
 check_placement -verbose
 estimate_parasitics -placement
 write_db $build/5_repair.odb
