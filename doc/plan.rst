@@ -997,7 +997,12 @@ facing pairs of macros (bank 0 in MY, bank 1 in R0), each pair around a
 logic channel. The broadcast bus register region lies between the second and
 third pairs at x = 226.9 um, and the dispatch
 registers of partitions 2, 3, 6 and 7 lie east of the write buffer. The write
-buffer's own logic sits in the logic channels and the bus register region.
+buffer's own logic is held in a fence of the west region in front of the first
+pair, from x = 74.5 to 138.4 um over the spine's height, because without it the
+placer spread that logic into the west column, and the global route overflowed
+(record T7). The fence also faces the pins of partitions 0 and 4, so the cells
+that the placer leaves within 30 um in front of its north and south edges join
+it at legalization (run T10).
 
 Partitions 0 to 3 sit north of the spine from west to east in R0 and
 partitions 4 to 7 south of it in MX, so that each outer edge faces its

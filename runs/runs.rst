@@ -118,6 +118,17 @@ the stage was not reached.
      - 137,378 after pass 2; sign-off 29,836 shorts, 277,064 DRC markers
      - as T6
 
+   * - T10
+     - anantapur_hdm
+     - placed and legalized with the write-buffer fence, tree, repair, global routing;
+       stopped at the overflow limit
+     - -25.8 (core_clk, placed); -327.9 (core_clk, after the tree and repair)
+     - -1,456 (placed); -616,350 (after repair, 6,134 endpoints)
+     - -16.1 at FF after the tree's hold repair
+     - 22,429 after 15 passes (136,279 in the router's total)
+     - \-
+     - 16,180 um2 of cells after the tree, 5,711 hold buffers (3.60%)
+
    * - R9
      - hdm_channel
      - static drop on the routed layout of P2, 4.24 mV (0.67%) on VDD and 4.09 mV
@@ -148,3 +159,4 @@ Records
 - `T5: top with its logic kept in the spine and the west column <t5_top_route.rst>`_
 - `T6: top routed from the T5 clock tree <t6_top_route.rst>`_
 - `T7: top with a wider die, and the first sign-off run of the top <t7_top_route.rst>`_
+- `T10: top placed and legalized with the write-buffer fence <t10_top_route.rst>`_
