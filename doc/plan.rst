@@ -990,19 +990,20 @@ of nets that cross the write buffer. The strips add about 409 M6 tracks and
 the M2 and M4 tracks the macros block.
 
 From the west edge, the spine holds the port registers, CRC, unpack,
-decoders, request buffer and configuration registers in a west region 137.3
-um wide (T7), and the west column north and south of the spine is 57.9 um
-wide. The write buffer stands from x = 138.4 to 326.2 um (T7) as four
+decoders and configuration registers in a west region 137.3 um wide (T7), and
+the west column, 62.4 um wide from the core's edge to the partitions, holds
+the request buffer over the die's height (T11). The write buffer stands from x = 138.4 to 326.2 um (T7) as four
 facing pairs of macros (bank 0 in MY, bank 1 in R0), each pair around a
 logic channel. The broadcast bus register region lies between the second and
 third pairs at x = 226.9 um, and the dispatch
-registers of partitions 2, 3, 6 and 7 lie east of the write buffer. The write
-buffer's own logic is held in a fence of the west region in front of the first
-pair, from x = 74.5 to 138.4 um over the spine's height, because without it the
-placer spread that logic into the west column, and the global route overflowed
-(record T7). The fence also faces the pins of partitions 0 and 4, so the cells
-that the placer leaves within 30 um in front of its north and south edges join
-it at legalization (run T10).
+registers of partitions 2, 3, 6 and 7 lie east of the write buffer. Each of
+the two regions also holds the inverters and buffers between its registers and
+the partition pins. The request buffer is held in a fence west of the
+partitions over the die's height (x = 1.1 to 63.5 um), and the write buffer's
+own logic is left to the placer, which puts it in the logic channels and in the
+west region beside the first pair (run T11). With the write buffer fenced west
+of the macros instead, every macro's data nets crossed the spine, and the
+global route overflowed over the macros and across the partitions (run T10).
 
 Partitions 0 to 3 sit north of the spine from west to east in R0 and
 partitions 4 to 7 south of it in MX, so that each outer edge faces its

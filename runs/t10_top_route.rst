@@ -189,3 +189,110 @@ T7's spread of the write buffer into the west column, but the buffer's logic is 
 separable by macro (the mover holds 8,713 of its cells and the buffer's own level
 7,594, while each macro's wrapper has about 9), so it can't follow its macros into
 the pair channels by hierarchy.
+
+Nets across the spine
+---------------------
+
+Signal nets were counted on the legalized T10 database where their pins' span crosses
+a vertical cut through the spine, by the units that they join:
+
+.. list-table:: Nets across each cut, legalized T10
+   :header-rows: 1
+
+   * - Cut (x)
+     - All
+     - Write buffer only
+     - Macro and write buffer
+     - Request buffer
+     - Slot unpacker
+   * - 150 um (first pair)
+     - 4,643
+     - 1,347
+     - 798
+     - 269
+     - 248
+   * - 170 um (second pair)
+     - 3,753
+     - 1,332
+     - 557
+     - 223
+     - 196
+   * - 205 um (second pair's channel)
+     - 4,143
+     - 1,281
+     - 551
+     - 217
+     - 157
+   * - 260 um (third pair's channel)
+     - 2,100
+     - 23
+     - 528
+     - 271
+     - 131
+
+Most of the write buffer's own crossings run between the fence and the bus register
+region at x = 226.9 um: the region holds the registers that drive the partitions'
+write data, but the inverters behind their QN outputs stayed with the rest of the
+write buffer in the fence, so 613 nets run west from the registers to the inverters
+and from there back east to the partitions, and 558 more feed the registers from the
+mover. Each macro's 128 read-data nets go west to the read multiplexers in the fence.
+
+T11: the request buffer held west, the write buffer free
+--------------------------------------------------------
+
+T11 changes the floorplan in two ways and was judged at global routing of its
+legalized placement, without the tree, in a probe that runs the global-route stage's
+router, settings and overflow report on ``4_place.odb``. The same probe on T10's
+legalized placement gave 22,073, against 22,429 after T10's tree, so the probe stands
+for the stage.
+
+- The request buffer (51,923 cells, 7,047 um2 after synthesis) is held in a fence
+  west of the partitions over the die's height, x 1.1 to 63.5 um, and the write
+  buffer has no fence. The fence also keeps the write buffer out of the west column,
+  where T7 spread it.
+- The bus and dispatch regions take the cells between their registers and the
+  partition pins (the inverters behind QN and any buffers) along with the
+  registers, 1,026 and 402 cells at the floorplan (513 and 200 registers before).
+
+.. list-table:: T10 and T11 at placement and in the global-route probe
+   :header-rows: 1
+
+   * - Figure
+     - T10
+     - T11
+   * - core_clk setup WNS, placed
+     - -25.8 ps
+     - -173.9 ps (1,994 endpoints)
+   * - Link outputs setup WNS, placed
+     - +23.7 ps
+     - -116.6 ps
+   * - Spine west region
+     - 42.7%
+     - 51.0%
+   * - Pair channels
+     - 12 to 21%
+     - 42 to 60%
+   * - Request-buffer fence
+     - (none)
+     - 40.1%
+   * - Global-route overflow, probe
+     - 22,073
+     - 1,261 (router total 1,261)
+   * - Overflow over the partitions
+     - 14,393
+     - 4
+   * - Overflow over the write buffer
+     - 7,492
+     - 1,222
+
+.. image:: anantapur_hdm_t11_placed.png
+
+The write buffer's logic now sits in the pair channels and the spine's west region
+beside the first pair, and the overflow over the partitions is gone. What remains lies
+over the macros, 887 of it on M6, the one horizontal layer there. Placed setup is
+worse. Its worst paths lie inside the request buffer, which is spread over the whole
+height of its fence (``grant_list_q`` to ``array_head``, -173.9 ps), and run from the
+request buffer to the link ports on the spine's west edge (``lnk_miss_tag``, -116.6
+ps). The tree and repair have not run on T11.
+The floorplan of T11 is now the flow's, and T10's write-buffer fence is gone, so
+T10's cells in front of the fence no longer arise; the wider legalizer reach stays.

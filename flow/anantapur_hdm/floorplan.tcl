@@ -262,29 +262,34 @@ foreach inst [$block getInsts] {
 
 # bus and dispatch registers
 # Registers are found from the partition pins that they drive, through any buffers on the way.
-proc driving_register {net} {
+proc driving_path {net} {
+    set path {}
     for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || [[$driver getMaster] isBlock]} { return "" }
-        if {[[$driver getMaster] isSequential]} { return $driver }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} { return {} }
+        lappend path $driver
+        if {[[$driver getMaster] isSequential]} { return $path }
         set inputs [lmap iterm [$driver getITerms] {
             expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
         }]
-        if {[llength $inputs] != 1} { return "" }
+        if {[llength $inputs] != 1} { return {} }
         set net [lindex $inputs 0]
     }
-    return ""
+    return {}
 }
 
+# The cells between a register and the pins, mostly the inverters behind QN, go with the register.
 proc registers_driving {inst pattern} {
     set found {}
     foreach iterm [$inst getITerms] {
         if {![string match $pattern [[$iterm getMTerm] getName]] || ![$iterm isInputSignal]} continue
-        set register [driving_register [$iterm getNet]]
-        if {$register ne "" && $register ni $found} { lappend found $register }
+        set path [driving_path [$iterm getNet]]
+        foreach cell $path {
+            if {$cell ni $found} { lappend found $cell }
+        }
     }
     return $found
 }
@@ -314,28 +319,23 @@ dict for {index inst} $channels {
 fence dispatch_register [list $dispatch_x0 $spine_y0 $core_x1 $spine_y1] $dispatch_registers
 puts $report "dispatch region: [llength $dispatch_registers] registers"
 
-# write-buffer logic
-# The write buffer's own logic must stay beside its macros. Left free at a density of 0.5, the global placer
-# put 11,000 of its cells in the west column north of the spine, 60 um from the macros, and global routing
-# overflowed across the write buffer and over the partitions. A region holds it in a strip of the spine's west
-# region in front of the first pair. The global placer counts neither macros nor removed rows inside a region,
-# and a region over the first two pairs diverged (GPL-0305), so the strip holds no macro. The global placer
-# keeps other cells out of a region, so the region is a fence like the others, and the legalizer then takes the
-# repair buffers placed in it once they have joined its group. The strip is sized so that its cells, grown by a
-# fifth in buffering and by up to 42% in the placer's routability inflation, stay under the density of 0.5.
-set write_buffer_cells {}
-set write_buffer_area 0.0
+# request buffer
+# The request buffer is held west of the partitions over the die's height, and the write buffer is left to
+# the global placer, which puts each macro's read and write logic beside the macro. With the write buffer
+# held west of the macros instead (T10), the macros' buses, the bus register's outputs and the mover's nets
+# crossed the spine, and global routing overflowed over the first two pairs and across the partitions.
+# The region also keeps the write buffer out of the west column, where the placer spread it in T7.
+set request_cells {}
+set request_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match u_wbuf/* [$inst getName]] && ![$master isBlock] && [$inst getGroup] eq "NULL"} {
-        lappend write_buffer_cells $inst
-        set write_buffer_area [expr {$write_buffer_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match u_req_buffer/* [$inst getName]] && ![$master isBlock] && [$inst getGroup] eq "NULL"} {
+        lappend request_cells $inst
+        set request_area [expr {$request_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
-set write_buffer_strip [expr {ceil(1.2 * 1.42 * $write_buffer_area / 0.5 / $spine_height / $column_grid) * $column_grid}]
-set write_buffer_x0 [expr {$buffer_x0 - $write_buffer_strip}]
-fence write_buffer [list $write_buffer_x0 $spine_y0 $buffer_x0 $spine_y1] $write_buffer_cells
-puts $report "write-buffer region: [llength $write_buffer_cells] cells, [format %.0f $write_buffer_area] um2, from x [format %.2f $write_buffer_x0] to [format %.2f $buffer_x0]"
+fence request_buffer [list $core_margin $core_margin $partition_x0 [expr {$die_height - $core_margin}]] $request_cells
+puts $report "request-buffer region: [llength $request_cells] cells, [format %.0f $request_area] um2, from x [format %.2f $core_margin] to [format %.2f $partition_x0]"
 
 # controller pins
 # Each channel port sits on the die edge straight outside the partition pin that it connects to.

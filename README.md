@@ -15,10 +15,12 @@ The design is **not signed off**. Both levels are synthesised and placed at full
 and the RTL is frozen. The partition is routed to GDS (record P2) and has had a whole
 sign-off run. The top has had one whole sign-off run in both modes (T7a), on a layout
 whose detailed routing was stopped after three passes at 137,378 violations (T6), so it
-fails routing, DRC, LVS and timing; its misses stand in `signoff/pending`. The die is
-now 19.4 um wider so that the logic can spread (T7), and the floorplan fences the write
-buffer's logic beside its macros, since the global route overflowed by 13,911 without
-that (record T7); the top has not yet legalized with that fence (T9b).
+fails routing, DRC, LVS and timing; its misses stand in `signoff/pending`. On the
+wider die (T7) the top places and legalizes, but its global route still overflows. With
+the write buffer's logic fenced west of its macros it overflowed by 22,429 (T10); the
+floorplan now fences the request buffer west of the partitions instead and leaves the
+write buffer free, which brought the overflow of the legalized placement to 1,261,
+1,222 of it over the macros (T11, record T10).
 
 ## Targets and results
 
@@ -31,15 +33,15 @@ that (record T7); the top has not yet legalized with that fence (T9b).
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | B3 |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | B3 |
 | Partition setup, placed, slow corner | within about 5% of the period | +301.5 ps ch_clk, +372.7 ps core_clk | P1 |
-| Top setup, placed, slow corner | within about 5% of the period | -49.0 ps core_clk, -5.3 ps write-buffer macro pins, with scan (T3); -132.6 ps with the logic kept out of the partition gaps (T5) | T3, T5 |
-| Top global route | no overflow | 13,911 after 15 passes on the wider die, with the write buffer's logic placed far from its macros (T7); 242 on the old die, in one column of tiles at the bus register region's east edge (T6) | T7, T6 |
+| Top setup, placed, slow corner | within about 5% of the period | -49.0 ps core_clk, -5.3 ps write-buffer macro pins, with scan (T3); -25.8 ps with the write buffer fenced (T10); -173.9 ps with the request buffer fenced (T11) | T3, T10, T11 |
+| Top global route | no overflow | 1,261 after 15 passes at placement, 1,222 of it over the macros (T11); 22,429 after the tree with the write buffer fenced west of its macros (T10); 242 on the old die (T6) | T11, T10, T6 |
 | Partition size | 22,000 cells planned | 12,023 after synthesis | P1 |
 | Top size | at most 57,000 cells (1.5 times the planned 38,000) | 80,358 without buffers and ties (91,547 in all) | T3, A1 |
 | Partition utilization at the floorplan | 53% | 53.9% | P1 |
 | Top channels between partitions | at most 12 um | 11.61 um | O2 |
-| Setup and hold in both modes at SS and FF, hold at TT | met | partition routed: setup +165.4 / +58.6 ps (core_clk / ch_clk, SS), func hold -7.9 ps at FF on ch_clk, shift hold -169.8 ps at SS; top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6); top sign-off on the unfinished route: setup -599.9 ps at SS, func hold -192.8 ps at FF, shift hold -566.3 ps at SS (T7a) | P2, T5, T6, T7a |
-| Hold buffers | under 8% a partition, 10% at the top | 7.73% in the routed partition; 3.34% in the top after its clock tree on the wider die, shift paths included (4.50% in T5) | P2, T7 |
-| core_clk tree | 600 ps insertion, 100 ps skew | 617.2 ps mean, 129.8 ps skew over the top's flops and 151.6 ps over both levels at SS (top after its clock tree, estimated wires) | T7 |
+| Setup and hold in both modes at SS and FF, hold at TT | met | partition routed: setup +165.4 / +58.6 ps (core_clk / ch_clk, SS), func hold -7.9 ps at FF on ch_clk, shift hold -169.8 ps at SS; top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6); top sign-off on the unfinished route: setup -599.9 ps at SS, func hold -192.8 ps at FF, shift hold -566.3 ps at SS (T7a); top after its tree and repair: setup -327.9 ps at SS, hold -16.1 ps at FF (T10) | P2, T5, T6, T7a, T10 |
+| Hold buffers | under 8% a partition, 10% at the top | 7.73% in the routed partition; 3.60% in the top after its clock tree (T10), shift paths included (4.50% in T5) | P2, T10 |
+| core_clk tree | 600 ps insertion, 100 ps skew | 745.1 ps mean, 186.2 ps skew over the top's flops and both levels at SS (top after its clock tree, estimated wires); 617.2 ps and 129.8 ps in T7 | T10, T7 |
 | ch_clk trees | 350 ps insertion, 80 ps skew | 378.0 ps, 96.5 ps in the routed partition at SS | P2 |
 | SLVT share | at most 28% of cells a level | 12.1% routed partition, 13.6% routed top | O2, T7a |
 | Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% in its sign-off run (fed over its M6 pins), 0.67% fed only at the top's M7 crossings; top not measured | P2 sign-off, R9 |
@@ -52,19 +54,25 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 ## Open items
 
 - The top's detailed routing has not converged. On the old die it stopped at 137,378
-  violations after three passes (T6, T7a). On the wider die the global route overflowed
-  by 13,911, because the global placer put the write buffer's logic in the west column
-  north of the spine (T7). The floorplan now holds that logic in a fence in front of
-  the first macro pair. With that fence the write buffer's cells legalize, but
-  legalization still fails on 264 other cells, mostly repair buffers (T9b), so the
-  top has not been placed on the wider die with the fence (record T7).
+  violations after three passes (T6, T7a). On the wider die the global route of T11's
+  legalized placement still overflows by 1,261, 1,222 of it over the macros, mostly on
+  M6, against the stage's limit of 500, and T11 has not had its tree yet (record T10).
+  The locked limits allow no signal above M7.
 - Hold at the top is repaired on the routed database by the ECO stage (`make top-eco`),
   which has not run yet. On the unfinished route, sign-off reads func hold -192.8 ps at
   FF and shift hold -566.3 ps at SS (T7a).
-- The top misses setup by 452.2 ps after its tree on the wider die, now at the write
-  buffer's mover to its macros (T7), and by 599.9 ps in sign-off at the request buffer's
-  clock-gate enables (T7a). The enable logic is deeper than the cycle, so the RTL needs
-  work there (record T6).
+- The top misses setup after its tree by 327.9 ps at the request buffer's clock-gate
+  enables (T10), whose gates are clocked about 266 ps ahead of the registers that
+  launch their enables, behind about 1,000 ps of enable logic at SS; sign-off of T7a
+  missed by 599.9 ps there. The enable logic needs an RTL change, or the tree must clock
+  the gates later. With the request buffer fenced west (T11), placed setup is -173.9 ps
+  inside the request buffer and -116.6 ps at the link outputs.
+- The top's hold repair buffers the controller inputs (`mcN_ready`, about 550 ps at
+  SS), because at the top no ch_clk register is visible, so their budget counts from
+  the bare clock edge, while the partition's view includes its own tree. Flat timing
+  then misses setup by about 330 ps at each partition's skid clock gate (T7a). Views
+  written with their ch_clk arcs counted from the mean register arrival fix it on a
+  copy (record T10), and need the top to start again from synthesis.
 - The sign-off configuration's fixes after T7a (related clocks, allowed port bits,
   supply feed points) have been run only as single checks: crossings and structure
   passed on the T7a layout. Grid and ir with the feed points have not run, since the
@@ -80,11 +88,8 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   `make signoff` have not run end to end, and the top's routed drop analysis has not
   run. Flat timing on the unfinished route (T7a) fails: core_clk skew 327.3 ps over
   both levels at SS, and about -330 ps of setup at each partition's skid clock gate,
-  which the partition's own run meets. The scan shift simulation passes on the routed
+  from the controller inputs' hold buffers above. The scan shift simulation passes on the routed
   T7a netlist, and the four-state reset check on the top's netlist (T7a).
-- The top's tree, repair and global-route stages still carry their own copies of the
-  fence and clock-report procedures that `flow/anantapur_hdm/procs.tcl` holds for the
-  route and ECO stages, because moving them would re-run those stages.
 
 ## RTL freeze
 
