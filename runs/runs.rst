@@ -129,6 +129,28 @@ the stage was not reached.
      - \-
      - 16,180 um2 of cells after the tree, 5,711 hold buffers (3.60%)
 
+   * - T11
+     - anantapur_hdm
+     - request buffer fenced west, write buffer free; placed, legalized, global-route
+       probe without the tree
+     - -173.9 (core_clk, placed)
+     - -52,767 (placed)
+     - \-
+     - 1,261 after 15 passes, 1,222 over the macros (probe)
+     - \-
+     - 15,537 um2 of cells placed
+
+   * - T12
+     - anantapur_hdm
+     - T10's fence with T11's bus and dispatch regions; placed, legalized, global-route
+       probe; not kept
+     - -167.6 (core_clk, placed)
+     - -109,820 (placed)
+     - \-
+     - 18,215 after 15 passes (probe)
+     - \-
+     - \-
+
    * - R9
      - hdm_channel
      - static drop on the routed layout of P2, 4.24 mV (0.67%) on VDD and 4.09 mV

@@ -296,3 +296,11 @@ request buffer to the link ports on the spine's west edge (``lnk_miss_tag``, -11
 ps). The tree and repair have not run on T11.
 The floorplan of T11 is now the flow's, and T10's write-buffer fence is gone, so
 T10's cells in front of the fence no longer arise; the wider legalizer reach stays.
+
+A third probe (T12) kept T10's write-buffer fence and changed only the bus and dispatch
+regions as in T11. Its legalized placement overflowed by 18,215 (10,285 horizontally
+over the partitions, 6,690 over the macros; placed setup -167.6 ps on core_clk), so
+most of T11's gain comes from leaving the write buffer free. T12's floorplan was not
+kept.
+
+T11's clock tree had not finished when this record was written.
