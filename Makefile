@@ -13,6 +13,8 @@ SIGNOFF_OUT := build/signoff_runs
 
 # the top is synthesised against the partition's abstract
 $(TOP_BUILD)/synth.inputs: $(CHANNEL_BUILD)/hdm_channel.lef
+# and its tree and routing stages count the controller ports' budgets from the partition's clock arrival
+$(TOP_BUILD)/cts.inputs: $(CHANNEL_CLOCK_ARRIVALS)
 
 .PHONY: ci lock function early model floorplan-check docs help
 

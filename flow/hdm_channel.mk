@@ -91,6 +91,17 @@ $(CHANNEL_BUILD)/hdm_channel.lef $(CHANNEL_VIEWS) &: $(CHANNEL_BUILD)/abstract.i
 	$(call channel-stage,abstract,7_abstract_typ,CHANNEL_VIEW=typ CHANNEL_ABSTRACT=$(CHANNEL_ABSTRACT))
 	$(call channel-stage,abstract,7_abstract_fast,CHANNEL_VIEW=fast CHANNEL_ABSTRACT=$(CHANNEL_ABSTRACT))
 
+# mean ch_clk register arrival of the routed block at the slow and fast corners, each in a session of its
+# own, which the top adds to the controller ports' budgets (flow/anantapur_hdm/controller_budgets.tcl)
+CHANNEL_CLOCK_ARRIVALS = $(addprefix $(CHANNEL_BUILD)/hdm_channel_ch_clk_,slow.txt fast.txt)
+$(eval $(call channel-stamp,clock-arrival,$(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/8_route.spef \
+	$(CHANNEL_FLOW)/clock_arrival.tcl $(CHANNEL_SETTINGS)))
+.PHONY: channel-clock-arrival
+channel-clock-arrival: $(CHANNEL_CLOCK_ARRIVALS)
+$(CHANNEL_CLOCK_ARRIVALS) &: $(CHANNEL_BUILD)/clock-arrival.inputs
+	$(call channel-stage,clock_arrival,7_clock_arrival_slow,CHANNEL_VIEW=slow)
+	$(call channel-stage,clock_arrival,7_clock_arrival_fast,CHANNEL_VIEW=fast)
+
 channel-check-floorplan: $(CHANNEL_BUILD)/6_dpl.odb
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		CHECK_ODB=$(CHANNEL_BUILD)/6_dpl.odb

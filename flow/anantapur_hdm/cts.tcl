@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../scripts/reports.tcl
 source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/controller_budgets.tcl
 source [file dirname [info script]]/legalization.tcl
 
 source $::env(PLATFORM_TCL)
@@ -12,6 +13,7 @@ foreach {corner libraries} [list slow $::env(TOP_SLOW_LIBS) typ $typical_libs fa
 }
 read_db $::env(TOP_BUILD_DIR)/4_place.odb
 read_sdc $::env(TOP_FUNC_SDC)
+controller_budgets_at_top
 unset_case_analysis [get_ports scan_en]
 source $::env(SET_RC_TCL)
 # the platform estimates clock wires at 51 ohm/um, but the tree is routed on M4 to M7
@@ -224,6 +226,7 @@ tee -file $reports/5_cts_clocks.rpt {report_top_clocks {slow typ fast}}
 # the SDC is read again now that the tree is built, so that every port budget counts from the register
 # nearest the mean arrival
 read_sdc $::env(TOP_FUNC_SDC)
+controller_budgets_at_top
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../scripts/reports.tcl
 source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/controller_budgets.tcl
 source [file dirname [info script]]/legalization.tcl
 
 source $::env(PLATFORM_TCL)
@@ -15,6 +16,7 @@ set reports $build/reports
 read_db $build/6_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
+controller_budgets_at_top
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../scripts/reports.tcl
 source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/controller_budgets.tcl
 source [file dirname [info script]]/legalization.tcl
 
 # Electrical rules are repaired in a session of its own with the slow corner alone, between the tree and
@@ -12,6 +13,7 @@ foreach lib $::env(TOP_SLOW_LIBS) {
 read_db $::env(TOP_BUILD_DIR)/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
+controller_budgets_at_top
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
