@@ -964,6 +964,22 @@ reset handshake.
 
 ``scan_mode`` and ``scan_en`` are constant in each mode and are not timed.
 
+The budgets of the controller ports and the channel-side scan ports count from
+the ch_clk register nearest the mean arrival, which a flat run sees. The top's
+own flow sees the partitions as Liberty views, whose ch_clk arcs include the
+partition's tree, and no ch_clk register, so its budgets would count from the
+bare clock edge: T10's hold repair then put about 580 ps of buffers on each
+``mcN_ready``. From run T13 the top's tree, repair, routing and ECO stages
+move these budgets by the routed partition's mean ch_clk register arrival
+(320.3 ps at SS, 192.7 ps at FF, measured on record P2's layout with the
+views' constraints), late by the slow figure and early by the fast one. The
+slow corner's setup and the fast corner's hold then match flat timing: on
+T10's database after its tree, which carries those buffers, the top's hold at
+``mc0_ready`` read +206.6 ps at FF instead of +13.9 ps, where flat timing of
+T7a, with its own such buffers, read +191.3 ps (record T10). A port's setup at FF and an output's hold at SS
+are read less strictly than flat, since one budget serves both corners; sign-off
+times the whole layout flat.
+
 Floorplan
 =========
 
@@ -977,39 +993,46 @@ west until the top's synthesized logic fits at a density of 0.42. The density
 was 0.55 up to run T6, for a die of 316.7 by 358.6 um. In T6 the spine's west
 region was placed at 59%, because scan, buffers and repair add about a fifth
 to the synthesized area, and detailed routing did not converge there (record
-T6). From run T7 the die is 336.1 by 358.6 um, 19.4 um wider, which is larger
-than the planned 290 by 380 um. The remaining figures in this section are those
-of run T1 unless a run is named.
+T6). From run T7 to T12 the die was 336.1 by 358.6 um. From run T13 the
+routing strips above and below the write-buffer macros are 16 um tall instead
+of 13 um, and the die is 333.9 by 364.5 um, which is larger than the planned
+290 by 380 um. The remaining figures in this section are those of run T1
+unless a run is named.
 
-The die is 336.1 by 358.6 um. A spine 110.2 um tall runs west to east through
-the middle from y = 124.2 um. Its height is the 84 um of the write-buffer
-macros plus strips of 26.2 um in all above and below them, which carry
+The die is 333.9 by 364.5 um (T13). A spine 116.1 um tall runs west to east
+through the middle from y = 124.2 um. Its height is the 84 um of the
+write-buffer macros plus strips of 16 um above and below them, which carry
 east-west tracks and hold no cells. Over the macros, M1 to M4 are blocked, and
 84 um gives 1,312 M6 tracks at the 0.064 um pitch, which is about the number
-of nets that cross the write buffer. The strips add about 409 M6 tracks and
-the M2 and M4 tracks the macros block.
+of nets that cross the write buffer. The strips add about 500 M6 tracks and
+the M2 and M4 tracks that the macros block. With strips of 13 um, the global
+route of T11's placement overflowed by 1,261, nearly all of it by one track a
+tile over the two macros beside the bus register region, about 30 tracks short
+across each column there (record T10); the taller strips add about 350
+east-west tracks on M2, M4 and M6.
 
 From the west edge, the spine holds the port registers, CRC, unpack,
-decoders and configuration registers in a west region 137.3 um wide (T7), and
-the west column, 62.4 um wide from the core's edge to the partitions, holds
-the request buffer over the die's height (T11). The write buffer stands from x = 138.4 to 326.2 um (T7) as four
-facing pairs of macros (bank 0 in MY, bank 1 in R0), each pair around a
-logic channel. The broadcast bus register region lies between the second and
-third pairs at x = 226.9 um, and the dispatch
-registers of partitions 2, 3, 6 and 7 lie east of the write buffer. Each of
-the two regions also holds the inverters and buffers between its registers and
-the partition pins. The request buffer is held in a fence west of the
-partitions over the die's height (x = 1.1 to 63.5 um), and the write buffer's
-own logic is left to the placer, which puts it in the logic channels and in the
-west region beside the first pair (run T11). With the write buffer fenced west
-of the macros instead, every macro's data nets crossed the spine, and the
-global route overflowed over the macros and across the partitions (run T10).
+decoders and configuration registers in a west region 135.2 um wide (T13), and
+the west column, 60.3 um wide from the core's edge to the partitions, holds
+the request buffer over the die's height (T11). The write buffer stands from
+x = 136.2 to 324.0 um (T13) as four facing pairs of macros (bank 0 in MY,
+bank 1 in R0), each pair around a logic channel. The broadcast bus register
+region lies between the second and third pairs at x = 224.7 um, and the
+dispatch registers of partitions 2, 3, 6 and 7 lie east of the write buffer.
+Each of the two regions also holds the inverters and buffers between its
+registers and the partition pins. The request buffer is held in a fence west
+of the partitions over the die's height (x = 1.1 to 61.3 um), and the write
+buffer's own logic is left to the placer, which puts it in the logic channels
+and in the west region beside the first pair (run T11). With the write buffer
+fenced west of the macros instead, every macro's data nets crossed the spine,
+and the global route overflowed over the macros and across the partitions
+(run T10).
 
 Partitions 0 to 3 sit north of the spine from west to east in R0 and
 partitions 4 to 7 south of it in MX, so that each outer edge faces its
 controller. Gaps between partitions are 11.6 um, within the limit of 12 um.
 The height is two partitions of 113.9 um, the spine and a strip of 10.3 um at
-the north and south edges for the port buffers of ``mcN_*`` (358.6 um).
+the north and south edges for the port buffers of ``mcN_*`` (364.5 um).
 The gaps and the margin east of the partitions have no rows, and the edge
 strips hold only the port buffers, because the partitions block M1 to M6 and
 a cell placed beside them could reach the spine only over M7.

@@ -80,8 +80,10 @@ set end_margin [expr {floor($gap / 2 / $column_grid) * $column_grid}]
 
 # The write-buffer macros leave M5 to M7 free above them. Since the broadcast bus and the eastern dispatch
 # lines need about as many east-west tracks as M6 has over 84 um, the spine adds a cell-free routing strip
-# of 13 um above and below the macros.
-set keepout 13.0
+# above and below the macros. With strips of 13 um, the global route of T11's placement overflowed by 1,261,
+# nearly all of it one track a tile over the two macros beside the bus register region (about 30 tracks
+# short across each column there); strips of 16 um add about 350 east-west tracks on M2, M4 and M6.
+set keepout 16.0
 set spine_height [expr {ceil(($ram_height + 2 * $keepout) / $row_grid) * $row_grid}]
 set south_y [snap $strip $row_grid]
 set spine_y0 [expr {ceil(($south_y + $channel_height) / $row_grid) * $row_grid}]
