@@ -976,9 +976,11 @@ views' constraints), late by the slow figure and early by the fast one. The
 slow corner's setup and the fast corner's hold then match flat timing: on
 T10's database after its tree, which carries those buffers, the top's hold at
 ``mc0_ready`` read +206.6 ps at FF instead of +13.9 ps, where flat timing of
-T7a, with its own such buffers, read +191.3 ps (record T10). A port's setup at FF and an output's hold at SS
-are read less strictly than flat, since one budget serves both corners; sign-off
-times the whole layout flat.
+T7a, with its own such buffers, read +191.3 ps (record T10). One budget serves every corner, so the
+inputs' hold at SS is read 127.6 ps stricter than flat and an output's setup at FF
+less strictly. In run T13 the tree stage's hold repair still put two delay cells on
+each ``mcN_ready`` for that reason, against five in T10. Sign-off times the whole
+layout flat.
 
 Floorplan
 =========
