@@ -1,0 +1,190 @@
+T13: top with taller routing strips
+===================================
+
+T13 is the top on T11's floorplan with two changes: the routing strips above and below
+the write-buffer macros are 16 um tall instead of 13 um, and the tree, repair,
+routing and ECO stages count the controller ports' budgets from the partition's mean
+ch_clk register arrival (specification, sections Clocks and modes, and Die and spine).
+It ran from the floorplan on, with 8 threads on CPUs 0 to 7 (``make top-legalize``,
+``make top-repair``, ``make top-final``), on the same synthesized netlist as T11.
+
+Floorplan and placement
+-----------------------
+
+The die is 333.9 by 364.5 um (T11: 336.1 by 358.6 um). The spine is 116.1 um tall from
+y = 124.2 um; since the die grows west only as far as the logic needs at a density of
+0.42 over the die's height, the taller spine makes it 2.2 um narrower. The request
+buffer's fence runs from x = 1.1 to 61.3 um, the write buffer from x = 136.2 to
+324.0 um, the bus register region lies at x = 224.7 um.
+
+Global placement and its repair took 65 minutes (T11: 47), legalization 9 minutes.
+
+.. list-table:: Placement, slow corner, ideal clocks
+   :header-rows: 1
+
+   * - Figure
+     - T11
+     - T13
+   * - core_clk setup WNS
+     - -173.9 ps
+     - -180.8 ps (3,253 endpoints, -107.3 ns TNS)
+   * - Link outputs setup WNS
+     - -116.6 ps
+     - -142.3 ps (``lnk_miss_tag``)
+   * - Write-buffer group setup WNS
+     - (not recorded)
+     - -73.0 ps
+   * - Spine west region
+     - 51.0%
+     - 49.0%
+   * - Pair channels
+     - 42 to 60%
+     - 38 to 50%
+   * - Request-buffer fence
+     - 40.1%
+     - 40.8%
+
+The worst paths are again inside the request buffer (``grant_list_q`` to
+``grant_valid_q`` and ``array_head``) and from it to the link outputs.
+
+.. image:: anantapur_hdm_t13_placed.png
+
+Global-route probe
+------------------
+
+The probe of record T10 (the global-route stage's router, settings and overflow report
+on the legalized placement, without the tree) ran on T13's placement with 7 threads:
+
+.. code-block:: text
+
+   Layer  Resource   Demand   Usage   Overflow
+   M2      1871856   686853  36.69%   34
+   M3      2366002  1177185  49.75%   72
+   M4      1730284   665318  38.45%   42
+   M5      2166739   931284  42.98%   30
+   M6      1671366   536465  32.10%   20
+   M7      1667795   338369  20.29%   32
+   Total  11474042  4335474  37.79%  230
+
+   area               direction     tiles  overflow  no_capacity
+   over_partitions    horizontal       23        27           23
+   over_partitions    vertical         33        36           33
+   beside_partitions  horizontal       10        18            9
+   beside_partitions  vertical         43        54            0
+   write_buffer       horizontal       24        24            0
+   write_buffer       vertical          1         1            0
+   spine              horizontal       14        27            0
+   spine              vertical         29        43            4
+
+The overflow fell from 1,261 (T11) to 230, under the stage's limit of 500, and over the
+write buffer from 1,222 to 25. What is left lies at the inner corners of partitions 0
+and 4, where the request buffer's fence meets the spine, and in a few tiles over the
+third pair. The router's total wire length fell from 3,043,899 um to 2,794,556 um.
+
+Clock tree and repair
+---------------------
+
+The tree stage took 92 minutes, most of it in hold repair, and electrical repair 7.
+
+.. list-table:: Tree and repair, slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - T10
+     - T13
+   * - core_clk insertion, mean over the top's flops
+     - 745.1 ps
+     - 680.1 ps
+   * - core_clk skew over the top's flops (SS / FF)
+     - 186.2 / 127.8 ps
+     - 135.8 / 108.2 ps
+   * - core_clk skew over both levels (SS)
+     - 186.2 ps
+     - 145.0 ps (615.6 to 760.6 ps)
+   * - Setup WNS after the tree's hold repair
+     - -490.3 ps
+     - -572.2 ps (7,649 endpoints)
+   * - Setup WNS after electrical repair
+     - -327.9 ps (6,134 endpoints, -616.3 ns)
+     - -457.9 ps (7,669 endpoints, -772.0 ns)
+   * - ch_clk setup WNS after repair
+     - (not recorded)
+     - +114.7 ps
+   * - Hold WNS at FF after the tree's repair
+     - -16.1 ps
+     - -28.0 ps (195 endpoints)
+   * - Hold buffers
+     - 5,711 (3.60%)
+     - 7,643 (4.66%)
+
+The worst paths end again at the request buffer's clock-gate enables
+(``g_queue[N].g_slot[M].u_data_gate``). The gates are clocked at about 547 ps and the
+counters that launch the enables at about 774 ps, and the enable logic, spread over the
+fence's full height, takes about 1,200 ps, the last gate of it driving 36.2 fF with a
+slew of 570 ps before electrical repair:
+
+.. code-block:: text
+
+    773.9 ^ u_req_buffer/list_count[0]$_SDFF_PN0_/CLK
+   1929.1 ^ u_req_buffer/_84256_/Y (OR3x1_ASAP7_75t_R)   slew 570.2
+   2048.3 ^ u_req_buffer/g_queue[7].g_slot[3].u_data_gate/icg/ENA   data arrival
+   1546.6 ^ u_req_buffer/g_queue[7].g_slot[3].u_data_gate/icg/CLK   (next edge)
+   -572.2   slack (VIOLATED)
+
+With the controller budgets counted from the partition's mean arrival, the ch_clk
+groups meet setup by 114.7 ps and more after repair. The controller inputs still get
+fewer hold buffers than before: each ``mcN_ready`` carries two delay cells (HB4xp67)
+around its input buffer and ``ch_rst_n0`` one, against five on ``mc0_ready`` in T10. One
+budget serves every corner, so the slow corner's hold is counted from the fast corner's
+mean (192.7 ps, against 320.3 ps at SS) and is 127.6 ps stricter there than flat timing;
+hold repair at SS then adds these cells. Views whose ch_clk arcs are moved per corner
+would remove that, and change the top's inputs from synthesis on.
+
+Global routing
+--------------
+
+The global route after the tree overflowed by 139 after 15 passes (the router's own
+total 383), under the stage's limit of 500, so the stage went on to electrical repair
+and detailed routing. It took 36 minutes.
+
+.. code-block:: text
+
+   Layer  Resource   Demand   Usage   Overflow
+   M2      1870763   713858  38.16%   19
+   M3      2366002  1203443  50.86%   19
+   M4      1730284   744497  43.03%  201
+   M5      2166739  1057614  48.81%   56
+   M6      1671366   643139  38.48%   45
+   M7      1667795   408443  24.49%   43
+   Total  11472949  4770994  41.58%  383
+
+   area               direction     tiles  overflow  no_capacity
+   over_partitions    horizontal        3         3            3
+   over_partitions    vertical          5         5            5
+   beside_partitions  horizontal        5         7            4
+   beside_partitions  vertical         15        23            0
+   write_buffer       horizontal       27        27            0
+   write_buffer       vertical          1         1            0
+   spine              horizontal       28        48            0
+   spine              vertical         15        25            1
+
+The map shows the tiles that overflow: a few at the inner corners of partitions 0
+and 4, where the request buffer's fence meets the spine, and two short rows over the
+third pair's macros. Over the write buffer 28 tiles overflow by one track each
+(T10: 7,412 over 2,964 tiles horizontally).
+
+.. image:: anantapur_hdm_t13_grt_overflow.png
+
+Electrical repair at global route
+---------------------------------
+
+The stage then repairs electrical rules on global-route parasitics. Each buffer that
+the resizer inserts makes the router check the whole grid again, so the repair had
+not reported past its first line after 40 minutes on one thread (T6, on the old die,
+finished with 241 buffers on 273 nets).
+
+What was not run
+----------------
+
+Detailed routing, the ECO's hold repair, the final layout and sign-off of T13 had not
+finished when this record was written.

@@ -16,11 +16,12 @@ and the RTL is frozen. The partition is routed to GDS (record P2) and has had a 
 sign-off run. The top has had one whole sign-off run in both modes (T7a), on a layout
 whose detailed routing was stopped after three passes at 137,378 violations (T6), so it
 fails routing, DRC, LVS and timing; its misses stand in `signoff/pending`. On the
-wider die (T7) the top places and legalizes, but its global route still overflows. With
-the write buffer's logic fenced west of its macros it overflowed by 22,429 (T10); the
-floorplan now fences the request buffer west of the partitions instead and leaves the
-write buffer free, which brought the overflow of the legalized placement to 1,261,
-1,222 of it over the macros (T11, record T10).
+wider die (T7) the top places and legalizes, but its global route overflowed: by 22,429
+with the write buffer's logic fenced west of its macros (T10), and by 1,261 over the
+macros with the request buffer fenced west of the partitions instead (T11, record T10).
+With routing strips of 16 um above and below the macros (T13), the global route after
+the tree overflows by 139, under the stage's limit of 500, and the top has gone on to
+detailed routing (record T13).
 
 ## Targets and results
 
@@ -33,15 +34,15 @@ write buffer free, which brought the overflow of the legalized placement to 1,26
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | B3 |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | B3 |
 | Partition setup, placed, slow corner | within about 5% of the period | +301.5 ps ch_clk, +372.7 ps core_clk | P1 |
-| Top setup, placed, slow corner | within about 5% of the period | -49.0 ps core_clk, -5.3 ps write-buffer macro pins, with scan (T3); -25.8 ps with the write buffer fenced (T10); -173.9 ps with the request buffer fenced (T11) | T3, T10, T11 |
-| Top global route | no overflow | 1,261 after 15 passes at placement, 1,222 of it over the macros (T11); 22,429 after the tree with the write buffer fenced west of its macros (T10); 242 on the old die (T6) | T11, T10, T6 |
+| Top setup, placed, slow corner | within about 5% of the period | -49.0 ps core_clk, -5.3 ps write-buffer macro pins, with scan (T3); -25.8 ps with the write buffer fenced (T10); -173.9 ps with the request buffer fenced (T11); -180.8 ps with 16 um strips (T13) | T3, T10, T11, T13 |
+| Top global route | no overflow | 139 after the tree and 15 passes (router total 383), 28 of it over the write buffer (T13); 1,261 at placement, 1,222 over the macros (T11); 22,429 after the tree with the write buffer fenced (T10) | T13, T11, T10 |
 | Partition size | 22,000 cells planned | 12,023 after synthesis | P1 |
 | Top size | at most 57,000 cells (1.5 times the planned 38,000) | 80,358 without buffers and ties (91,547 in all) | T3, A1 |
 | Partition utilization at the floorplan | 53% | 53.9% | P1 |
 | Top channels between partitions | at most 12 um | 11.61 um | O2 |
-| Setup and hold in both modes at SS and FF, hold at TT | met | partition routed: setup +165.4 / +58.6 ps (core_clk / ch_clk, SS), func hold -7.9 ps at FF on ch_clk, shift hold -169.8 ps at SS; top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6); top sign-off on the unfinished route: setup -599.9 ps at SS, func hold -192.8 ps at FF, shift hold -566.3 ps at SS (T7a); top after its tree and repair: setup -327.9 ps at SS, hold -16.1 ps at FF (T10) | P2, T5, T6, T7a, T10 |
-| Hold buffers | under 8% a partition, 10% at the top | 7.73% in the routed partition; 3.60% in the top after its clock tree (T10), shift paths included (4.50% in T5) | P2, T10 |
-| core_clk tree | 600 ps insertion, 100 ps skew | 745.1 ps mean, 186.2 ps skew over the top's flops and both levels at SS (top after its clock tree, estimated wires); 617.2 ps and 129.8 ps in T7 | T10, T7 |
+| Setup and hold in both modes at SS and FF, hold at TT | met | partition routed: setup +165.4 / +58.6 ps (core_clk / ch_clk, SS), func hold -7.9 ps at FF on ch_clk, shift hold -169.8 ps at SS; top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6); top sign-off on the unfinished route: setup -599.9 ps at SS, func hold -192.8 ps at FF, shift hold -566.3 ps at SS (T7a); top after its tree and repair: setup -327.9 ps at SS, hold -16.1 ps at FF (T10); -457.9 ps at SS and -28.0 ps at FF (T13) | P2, T5, T6, T7a, T10, T13 |
+| Hold buffers | under 8% a partition, 10% at the top | 7.73% in the routed partition; 4.66% in the top after its clock tree (T13), 3.60% in T10, shift paths included | P2, T13, T10 |
+| core_clk tree | 600 ps insertion, 100 ps skew | 680.1 ps mean over the top's flops, 145.0 ps skew over both levels at SS (top after its clock tree, estimated wires); 745.1 ps and 186.2 ps in T10 | T13, T10 |
 | ch_clk trees | 350 ps insertion, 80 ps skew | 378.0 ps, 96.5 ps in the routed partition at SS | P2 |
 | SLVT share | at most 28% of cells a level | 12.1% routed partition, 13.6% routed top | O2, T7a |
 | Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% in its sign-off run (fed over its M6 pins), 0.67% fed only at the top's M7 crossings; top not measured | P2 sign-off, R9 |
@@ -53,26 +54,27 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 
 ## Open items
 
-- The top's detailed routing has not converged. On the old die it stopped at 137,378
-  violations after three passes (T6, T7a). On the wider die the global route of T11's
-  legalized placement still overflows by 1,261, 1,222 of it over the macros, mostly on
-  M6, against the stage's limit of 500, and T11 has not had its tree yet (record T10).
-  The locked limits allow no signal above M7.
+- The top's detailed routing has not finished. On the old die it stopped at 137,378
+  violations after three passes (T6, T7a). T13's global route after the tree overflows
+  by 139 (limit 500), and its detailed routing had not finished when this was written
+  (record T13). Electrical repair on global-route parasitics in the global-route stage
+  runs very slowly (over 40 minutes in T13), since the resizer routes the grid again
+  for each buffer. The locked limits allow no signal above M7.
 - Hold at the top is repaired on the routed database by the ECO stage (`make top-eco`),
   which has not run yet. On the unfinished route, sign-off reads func hold -192.8 ps at
   FF and shift hold -566.3 ps at SS (T7a).
-- The top misses setup after its tree by 327.9 ps at the request buffer's clock-gate
-  enables (T10), whose gates are clocked about 266 ps ahead of the registers that
-  launch their enables, behind about 1,000 ps of enable logic at SS; sign-off of T7a
-  missed by 599.9 ps there. The enable logic needs an RTL change, or the tree must clock
-  the gates later. With the request buffer fenced west (T11), placed setup is -173.9 ps
-  inside the request buffer and -116.6 ps at the link outputs.
-- The top's hold repair buffers the controller inputs (`mcN_ready`, about 550 ps at
-  SS), because at the top no ch_clk register is visible, so their budget counts from
-  the bare clock edge, while the partition's view includes its own tree. Flat timing
-  then misses setup by about 330 ps at each partition's skid clock gate (T7a). Views
-  written with their ch_clk arcs counted from the mean register arrival fix it on a
-  copy (record T10), and need the top to start again from synthesis.
+- The top misses setup after its tree and repair by 457.9 ps at the request buffer's
+  clock-gate enables (T13; 327.9 ps in T10), whose gates are clocked about 230 ps ahead
+  of the registers that launch their enables, behind about 1,200 ps of enable logic at
+  SS spread over the request buffer's fence; sign-off of T7a missed by 599.9 ps there.
+  The enable logic needs an RTL change, or the tree must clock the gates later. Placed
+  setup of T13 is -180.8 ps inside the request buffer and -142.3 ps at the link outputs.
+- The top's tree, repair, routing and ECO stages count the controller ports' budgets
+  from the partition's mean ch_clk arrival (specification, section Clocks and modes),
+  so the controller inputs no longer get about 580 ps of hold buffers (T10). One budget
+  serves every corner, so hold at SS is still 127.6 ps stricter than flat and each
+  `mcN_ready` keeps two delay cells (T13). Views with their ch_clk arcs moved per
+  corner would remove them, and restart the top from synthesis.
 - The sign-off configuration's fixes after T7a (related clocks, allowed port bits,
   supply feed points) have been run only as single checks: crossings and structure
   passed on the T7a layout. Grid and ir with the feed points have not run, since the
@@ -88,7 +90,7 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   `make signoff` have not run end to end, and the top's routed drop analysis has not
   run. Flat timing on the unfinished route (T7a) fails: core_clk skew 327.3 ps over
   both levels at SS, and about -330 ps of setup at each partition's skid clock gate,
-  from the controller inputs' hold buffers above. The scan shift simulation passes on the routed
+  from the controller inputs' hold buffers of that run. The scan shift simulation passes on the routed
   T7a netlist, and the four-state reset check on the top's netlist (T7a).
 
 ## RTL freeze
