@@ -178,13 +178,52 @@ third pair's macros. Over the write buffer 28 tiles overflow by one track each
 Electrical repair at global route
 ---------------------------------
 
-The stage then repairs electrical rules on global-route parasitics. Each buffer that
-the resizer inserts makes the router check the whole grid again, so the repair had
-not reported past its first line after 40 minutes on one thread (T6, on the old die,
-finished with 241 buffers on 273 nets).
+The stage then repairs electrical rules on global-route parasitics: 1,394 buffers and
+259 resized cells on 815 nets. Each buffer that the resizer inserts makes the router
+check the whole grid again, so the repair took about 55 minutes on one thread, and the
+stage 101 minutes in all.
+
+.. list-table:: After global routing and repair, func mode, global-route parasitics, worst slack (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - core_clk
+     - -1,277.1 (8,265 endpoints)
+     - -734.8 (597)
+     - -690.9 (2,539)
+   * - cfg_clk
+     - -211.4 (6)
+     - -10.2
+     - -14.0
+   * - ch_clk0 to ch_clk7
+     - +105.6 or better
+     - +2.8 or better
+     - +63.0 or better
+
+Both misses come from a few routes that take long detours at the east edge of the
+request buffer's fence, next to partition 4 and below the spine (x 50 to 58 um, y 89
+to 127 um). Read in sta on ``6_grt.odb``, the worst hold path is captured through the
+gated clock net of ``g_queue[2].g_slot[2]``, whose buffer stands at y = 126.9 um and
+whose 13 registers lie at y = 65 to 85 um; the router took the net about 385 um round,
+so it carries 105.5 fF and the registers see a clock slew of 2,038 ps and 678 ps of
+wire delay. Of 3,326 clock nets, five are routed over three times their pin span; all
+five are gated request-buffer clocks at that edge. The worst setup path ends at a
+request-buffer clock-gate enable behind an OR5 whose output stage takes 521 ps; where
+that net runs was not traced. The
+fence runs the full height of the die, while the request buffer's nets leave it
+eastward only through the spine, since the partitions leave the top nothing below M7.
+So its nets crowd the fence's east edge next to the inner corners of partitions 0 and
+4, which is also where the probe and the stage found most of the overflow outside the
+write buffer.
 
 What was not run
 ----------------
 
-Detailed routing, the ECO's hold repair, the final layout and sign-off of T13 had not
-finished when this record was written.
+Detailed routing of T13 started from this database, and had not finished when this
+record was written. The ECO's hold repair, the final layout and sign-off have not run
+on T13. The figures above come from the stages' own reports (``5_cts_timing.rpt``,
+``5_repair_timing.rpt``, ``6_grt_timing.rpt``) and from sta on ``6_grt.odb`` with the
+slow corner alone; flat timing across the partitions was not run.

@@ -57,9 +57,13 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 - The top's detailed routing has not finished. On the old die it stopped at 137,378
   violations after three passes (T6, T7a). T13's global route after the tree overflows
   by 139 (limit 500), and its detailed routing had not finished when this was written
-  (record T13). Electrical repair on global-route parasitics in the global-route stage
-  runs very slowly (over 40 minutes in T13), since the resizer routes the grid again
-  for each buffer. The locked limits allow no signal above M7.
+  (record T13). On global-route parasitics T13 misses setup by 1,277.1 ps and hold by
+  734.8 ps at SS, from a few routes that detour at the east edge of the request buffer's
+  fence next to partition 4 (five gated clock nets among them, one with a 2,038 ps
+  clock slew): the fence spans the die's height, but its nets leave it eastward only
+  through the spine. Electrical repair on global-route parasitics took about 55
+  minutes, since the resizer routes the grid again for each buffer. The locked limits
+  allow no signal above M7.
 - Hold at the top is repaired on the routed database by the ECO stage (`make top-eco`),
   which has not run yet. On the unfinished route, sign-off reads func hold -192.8 ps at
   FF and shift hold -566.3 ps at SS (T7a).
