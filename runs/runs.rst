@@ -154,13 +154,13 @@ the stage was not reached.
    * - T13
      - anantapur_hdm
      - T11's floorplan with 16 um routing strips; placed, legalized, tree, repair,
-       global routing (went on to detailed routing)
+       global routing, one detailed routing pass
      - -180.8 (core_clk, placed); -457.9 (after the tree and repair); -1,277.1 (after
        global routing, its parasitics)
      - -107,298 (placed); -772,025 (after repair, 7,669 endpoints)
      - -28.0 at FF after the tree's hold repair; -734.8 at SS after global routing
      - 139 after 15 passes (383 in the router's total); probe at placement 230
-     - \-
+     - 320,442 after the first detailed pass (stopped)
      - 16,744 um2 of cells after the tree, 7,643 hold buffers (4.66%)
 
    * - R9

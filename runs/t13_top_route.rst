@@ -219,11 +219,29 @@ So its nets crowd the fence's east edge next to the inner corners of partitions 
 4, which is also where the probe and the stage found most of the overflow outside the
 write buffer.
 
+Detailed routing
+----------------
+
+Detailed routing started from ``6_grt.odb`` with 8 threads. Its first pass took 36
+minutes and 25 GB, and left 320,442 violations (T6's second pass on the old die left
+137,378), mostly end-of-line keep-out, shorts and spacing on M2 to M5:
+
+.. code-block:: text
+
+   Viol/Layer      M2     M3     M4     M5     M6     M7
+   Short        25780  31389  11827  13798   3946   1854
+   eolKeepOut   44866  34552  28878  15549   3467   1101
+   EOL           9777  10992   4641   2723    542    334
+   Metal Spac.   6626  18911   4311   2731    846    384
+   CutSpcTbl (V3 7378, V4 7833, V5 1241, V6 1163)
+
+The router had started its second pass when the session's runs were stopped, so
+whether the count falls in later passes, and where the violations lie, is not known.
+
 What was not run
 ----------------
 
-Detailed routing of T13 started from this database, and had not finished when this
-record was written. The ECO's hold repair, the final layout and sign-off have not run
+Detailed routing of T13 ran one pass of its 40 (above) and was stopped. The ECO's hold repair, the final layout and sign-off have not run
 on T13. The figures above come from the stages' own reports (``5_cts_timing.rpt``,
 ``5_repair_timing.rpt``, ``6_grt_timing.rpt``) and from sta on ``6_grt.odb`` with the
 slow corner alone; flat timing across the partitions was not run.

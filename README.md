@@ -20,8 +20,8 @@ wider die (T7) the top places and legalizes, but its global route overflowed: by
 with the write buffer's logic fenced west of its macros (T10), and by 1,261 over the
 macros with the request buffer fenced west of the partitions instead (T11, record T10).
 With routing strips of 16 um above and below the macros (T13), the global route after
-the tree overflows by 139, under the stage's limit of 500, and the top has gone on to
-detailed routing (record T13).
+the tree overflows by 139, under the stage's limit of 500; detailed routing left
+320,442 violations after its first pass and was stopped there (record T13).
 
 ## Targets and results
 
@@ -56,8 +56,8 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 
 - The top's detailed routing has not finished. On the old die it stopped at 137,378
   violations after three passes (T6, T7a). T13's global route after the tree overflows
-  by 139 (limit 500), and its detailed routing had not finished when this was written
-  (record T13). On global-route parasitics T13 misses setup by 1,277.1 ps and hold by
+  by 139 (limit 500), and its detailed routing left 320,442 violations after its first
+  pass, when it was stopped (record T13). On global-route parasitics T13 misses setup by 1,277.1 ps and hold by
   734.8 ps at SS, from a few routes that detour at the east edge of the request buffer's
   fence next to partition 4 (five gated clock nets among them, one with a 2,038 ps
   clock slew): the fence spans the die's height, but its nets leave it eastward only
