@@ -27,10 +27,8 @@ file mkdir $reports
 # The global-route stage leaves its guides in the database, and the router starts from them.
 # The router stops after TOP_ROUTE_PASSES passes (40 unless make is told otherwise). Violations that it
 # leaves are counted into a report of their own and the database goes on to fill, the GDS and sign-off,
-# whose DRC and routing checks judge it; an unrouted net stops the stage. The router also writes its
-# violations after every pass (6_route_drc.rpt with the pass number), so a stopped run shows where they lie.
-detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter $::env(TOP_ROUTE_PASSES) -verbose 1
+# whose DRC and routing checks judge it; an unrouted net stops the stage.
+detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter $::env(TOP_ROUTE_PASSES) -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set count [open $reports/6_route_violations.txt w]
 puts $count "detailed routing violations after the last pass: $violations"
