@@ -971,8 +971,8 @@ partition's tree, and no ch_clk register, so its budgets would count from the
 bare clock edge: T10's hold repair then put about 580 ps of buffers on each
 ``mcN_ready``. From run T13 the top's tree, repair, routing and ECO stages
 move these budgets by the routed partition's mean ch_clk register arrival
-(320.3 ps at SS, 192.7 ps at FF, measured on record P2's layout with the
-views' constraints), late by the slow figure and early by the fast one. The
+(320.3 ps at SS, 192.8 ps at FF, measured on record P3's layout with the
+views' constraints; 192.7 ps on P2's), late by the slow figure and early by the fast one. The
 slow corner's setup and the fast corner's hold then match flat timing: on
 T10's database after its tree, which carries those buffers, the top's hold at
 ``mc0_ready`` read +206.6 ps at FF instead of +13.9 ps, where flat timing of
@@ -1282,8 +1282,12 @@ queue, so the latency figure is the arrival of the flit's last request credit
 plus the two stages from the dispatch register to the queue write.
 
 Run P2 took the partition through its clock tree, routing and GDS with no
-routing violation. It meets setup at every corner and misses hold by 7.9 ps at
-FF on ch_clk in func mode and by up to 169.8 ps in shift mode. Run T3 placed the
+routing violation. It met setup at every corner and missed hold by 7.9 ps at
+FF on ch_clk in func mode and by up to 169.8 ps in shift mode. The partition's
+ECO stage (run P3) repairs hold of both modes on the routed layout in one
+session, in shift mode with scan_en left free, and routes the changed nets
+again; the partition then meets hold in both modes at every corner (+5.0 ps at
+FF), with hold buffers at 8.12% of its cell area. Run T3 placed the
 top with its scan chains within 49.0 ps of the core_clk period at the slow
 corner. Run T5 kept the top's logic out of the partition gaps and edge strips,
 which brought the global route's overflow from 323,948 to 9,269, and built the

@@ -8,7 +8,7 @@ handoff-views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _slow.lib _typ.lib _f
 # sources by level
 HANDOFF_BUILD.hdm_channel = $(CHANNEL_BUILD)
 HANDOFF_BUILD.anantapur_hdm = $(TOP_BUILD)
-HANDOFF_SPEF.hdm_channel = $(CHANNEL_BUILD)/8_route.spef
+HANDOFF_SPEF.hdm_channel = $(CHANNEL_BUILD)/8_eco.spef
 HANDOFF_SPEF.anantapur_hdm = $(TOP_BUILD)/6_eco.spef
 HANDOFF_FLOW.hdm_channel = $(CHANNEL_ORFS)
 HANDOFF_FLOW.anantapur_hdm = $(TOP_ORFS)

@@ -39,7 +39,7 @@ $(eval $(call channel-stamp,place,$(CHANNEL_BUILD)/4_scan.odb $(CHANNEL_FLOW)/pl
 # CHANNEL_ABSTRACT=placed or routed picks the database behind the LEF and Liberty views. The routed one is
 # the default once a final database exists, which the route stage writes only without violations.
 CHANNEL_ABSTRACT ?= $(if $(wildcard $(CHANNEL_BUILD)/6_final.odb),routed,placed)
-CHANNEL_ABSTRACT_DB = $(addprefix $(CHANNEL_BUILD)/,$(if $(filter routed,$(CHANNEL_ABSTRACT)),6_final.odb 8_route.spef,6_dpl.odb))
+CHANNEL_ABSTRACT_DB = $(addprefix $(CHANNEL_BUILD)/,$(if $(filter routed,$(CHANNEL_ABSTRACT)),6_final.odb 8_eco.spef,6_dpl.odb))
 $(eval $(call channel-stamp,abstract,$(CHANNEL_ABSTRACT_DB) $(CHANNEL_FLOW)/abstract.tcl $(CHANNEL_SETTINGS),abstract $(CHANNEL_ABSTRACT)))
 
 # own stages, run in the flow's environment, each timed into stage_times.txt
@@ -94,7 +94,7 @@ $(CHANNEL_BUILD)/hdm_channel.lef $(CHANNEL_VIEWS) &: $(CHANNEL_BUILD)/abstract.i
 # mean ch_clk register arrival of the routed block at the slow and fast corners, each in a session of its
 # own, which the top adds to the controller ports' budgets (flow/anantapur_hdm/controller_budgets.tcl)
 CHANNEL_CLOCK_ARRIVALS = $(addprefix $(CHANNEL_BUILD)/hdm_channel_ch_clk_,slow.txt fast.txt)
-$(eval $(call channel-stamp,clock-arrival,$(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/8_route.spef \
+$(eval $(call channel-stamp,clock-arrival,$(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/8_eco.spef \
 	$(CHANNEL_FLOW)/clock_arrival.tcl $(CHANNEL_SETTINGS)))
 .PHONY: channel-clock-arrival
 channel-clock-arrival: $(CHANNEL_CLOCK_ARRIVALS)
@@ -109,9 +109,11 @@ channel-check-floorplan: $(CHANNEL_BUILD)/6_dpl.odb
 # clock tree, routing and the final layout
 $(eval $(call channel-stamp,cts,$(CHANNEL_BUILD)/6_dpl.odb $(CHANNEL_FLOW)/cts.tcl $(CHANNEL_SCRIPTS)/reports.tcl $(CHANNEL_SETTINGS)))
 $(eval $(call channel-stamp,route,$(CHANNEL_BUILD)/7_cts.odb $(CHANNEL_FLOW)/route.tcl $(CHANNEL_SCRIPTS)/reports.tcl $(CHANNEL_SETTINGS)))
-$(eval $(call channel-stamp,final,$(CHANNEL_BUILD)/8_route.odb $(CHANNEL_FLOW)/final.tcl $(CHANNEL_FLOW)/config.mk))
+$(eval $(call channel-stamp,eco,$(CHANNEL_BUILD)/8_route.odb $(CHANNEL_BUILD)/8_route.spef $(CHANNEL_FLOW)/eco.tcl \
+	$(CHANNEL_SCRIPTS)/reports.tcl $(CHANNEL_SETTINGS) constraints/hdm_channel.shift.sdc))
+$(eval $(call channel-stamp,final,$(CHANNEL_BUILD)/8_eco.odb $(CHANNEL_FLOW)/final.tcl $(CHANNEL_FLOW)/config.mk))
 
-.PHONY: channel-cts channel-route channel-final channel-final-picture
+.PHONY: channel-cts channel-route channel-eco channel-final channel-final-picture
 
 channel-cts: $(CHANNEL_BUILD)/7_cts.odb
 $(CHANNEL_BUILD)/7_cts.odb: $(CHANNEL_BUILD)/cts.inputs
@@ -121,6 +123,12 @@ $(CHANNEL_BUILD)/7_cts.odb: $(CHANNEL_BUILD)/cts.inputs
 channel-route: $(CHANNEL_BUILD)/8_route.odb
 $(CHANNEL_BUILD)/8_route.odb $(CHANNEL_BUILD)/8_route.spef &: $(CHANNEL_BUILD)/route.inputs
 	$(call channel-stage,route,8_route)
+
+# hold of both modes, repaired on the routed block in one session, then routed incrementally and
+# extracted
+channel-eco: $(CHANNEL_BUILD)/8_eco.odb
+$(CHANNEL_BUILD)/8_eco.odb $(CHANNEL_BUILD)/8_eco.spef &: $(CHANNEL_BUILD)/eco.inputs
+	$(call channel-stage,eco,8_eco)
 
 channel-final: $(CHANNEL_BUILD)/6_final.gds
 $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.gds &: $(CHANNEL_BUILD)/final.inputs

@@ -27,7 +27,7 @@ endef
 .PHONY: ir-routed-hdm_channel ir-routed-anantapur_hdm
 
 ir-routed-hdm_channel:
-	$(call ir-routed,hdm_channel,$(CHANNEL_BUILD)/6_final.odb,$(CHANNEL_BUILD)/8_route.spef)
+	$(call ir-routed,hdm_channel,$(CHANNEL_BUILD)/6_final.odb,$(CHANNEL_BUILD)/8_eco.spef)
 
 IR_TOP_INPUTS = IR_SOURCES=$(TOP_BUILD)/3_pdn_sources.tsv IR_PARTITION_REPORT=$(IR_OUT)/hdm_channel/ir_routed.rpt \
 	CHANNEL_DIR=$(TOP_CHANNEL_DIR)

@@ -163,6 +163,17 @@ the stage was not reached.
      - 320,442 after the first detailed pass (stopped)
      - 16,744 um2 of cells after the tree, 7,643 hold buffers (4.66%)
 
+   * - P3
+     - hdm_channel
+     - ECO of P2: hold of both modes repaired on the routed layout, changed nets routed
+       again, GDS and views
+     - +58.6 (core_clk / ch_clk, SS, sign-off)
+     - 0
+     - +5.0 at FF, func and shift (sign-off)
+     - \-
+     - 408 after the first ECO pass, 0 after five
+     - 2,983 um2 of cells, 2,363 hold buffers (8.12%)
+
    * - R9
      - hdm_channel
      - static drop on the routed layout of P2, 4.24 mV (0.67%) on VDD and 4.09 mV
@@ -194,3 +205,4 @@ Records
 - `T6: top routed from the T5 clock tree <t6_top_route.rst>`_
 - `T7: top with a wider die, and the first sign-off run of the top <t7_top_route.rst>`_
 - `T10: top placed and legalized with the write-buffer fence <t10_top_route.rst>`_
+- `P3: partition ECO <p3_channel_eco.rst>`_

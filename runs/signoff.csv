@@ -1,16 +1,16 @@
 name,figure,value
 hdm_channel,bench_flit_latency_cycles,9
 hdm_channel,bench_req_per_kcycle,4000
-hdm_channel,cell_area_um2,2970.43
+hdm_channel,cell_area_um2,2983.08
 hdm_channel,core_area_um2,6235.31
 hdm_channel,die_area_um2,6601.91
 hdm_channel,excepted_endpoints,62
 hdm_channel,exceptions,8
-hdm_channel,hold_slack_ns,-0.169772
+hdm_channel,hold_slack_ns,0.004993
 hdm_channel,max_delays_ns,1
 hdm_channel,period_ns,1
-hdm_channel,power_mw,42.4385
-hdm_channel,setup_slack_ns,0.058598
+hdm_channel,power_mw,42.4398
+hdm_channel,setup_slack_ns,0.058642
 hdm_channel,synth_cells,12018
 hdm_channel,timed_endpoints,18388
-hdm_channel,wire_length_um,179879
+hdm_channel,wire_length_um,180111

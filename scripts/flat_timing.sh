@@ -76,8 +76,10 @@ fi
 channel_stage=$(basename "$channel_odb" .odb)
 top_stage=$(basename "$top_odb" .odb)
 channel_spef=${CHANNEL_SPEF-}
-if [[ -z ${CHANNEL_SPEF+set} && $channel_stage =~ ^(8_route|6_final)$ ]]; then
+if [[ -z ${CHANNEL_SPEF+set} && $channel_stage == 8_route ]]; then
   channel_spef=$root/build/hdm_channel/8_route.spef
+elif [[ -z ${CHANNEL_SPEF+set} && $channel_stage =~ ^(8_eco|6_final)$ ]]; then
+  channel_spef=$root/build/hdm_channel/8_eco.spef
 fi
 top_spef=${TOP_SPEF-}
 if [[ -z ${TOP_SPEF+set} && $top_stage == 6_route ]]; then

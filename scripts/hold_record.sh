@@ -9,9 +9,9 @@ level=${1:-}
 # stages from the most advanced back with their flow scripts, and the stages that have a clock tree
 case $level in
   hdm_channel)
-    stages="6_final:final 8_route:route 8_grt:route 7_cts:cts 6_dpl:place"
-    tree_stages="6_final 8_route 8_grt 7_cts"
-    spef_name=8_route.spef
+    stages="6_final:final 8_eco:eco 8_route:route 8_grt:route 7_cts:cts 6_dpl:place"
+    tree_stages="6_final 8_eco 8_route 8_grt 7_cts"
+    spef_name=8_eco.spef
     limit=8
     default_timeout=1800
     ;;
@@ -103,11 +103,13 @@ for name in $tree_stages; do
 done
 
 spef=${SPEF-}
-# the top's final database is the ECO's, whose extraction follows the routed stage's
+# each level's final database is its ECO's, whose extraction follows the routed stage's
 if [[ $level == anantapur_hdm && $stage == 6_route ]]; then
   spef_name=6_route.spef
+elif [[ $level == hdm_channel && $stage == 8_route ]]; then
+  spef_name=8_route.spef
 fi
-if [[ -z ${SPEF+set} && ( $stage == *route || $stage == 6_eco || $stage == 6_final ) && -f $build/$spef_name ]]; then
+if [[ -z ${SPEF+set} && ( $stage == *route || $stage == *_eco || $stage == 6_final ) && -f $build/$spef_name ]]; then
   spef=$build/$spef_name
 fi
 

@@ -22,10 +22,10 @@ if {$::env(CHANNEL_ABSTRACT) eq "routed"} {
   # the port loads that the SDC sets are timed wrongly until then.
   read_db $build/6_final.odb
   set ::clock_tree_built 1
-  read_spef $build/8_route.spef
+  read_spef $build/8_eco.spef
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  read_spef $build/8_route.spef
+  read_spef $build/8_eco.spef
 } else {
   # the placed block has ideal clocks, so its arcs leave out the tree that clock tree synthesis will add.
   read_db $build/6_dpl.odb

@@ -23,10 +23,10 @@ close $file
 
 read_db $build/6_final.odb
 set ::clock_tree_built 1
-read_spef $build/8_route.spef
+read_spef $build/8_eco.spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $build/8_route.spef
+read_spef $build/8_eco.spef
 
 set mean [mean_clock_arrival ch_clk]
 if {![string is double -strict $mean] || $mean <= 0} {

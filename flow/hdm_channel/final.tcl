@@ -1,4 +1,4 @@
-read_db $::env(CHANNEL_BUILD_DIR)/8_route.odb
+read_db $::env(CHANNEL_BUILD_DIR)/8_eco.odb
 set build $::env(CHANNEL_BUILD_DIR)
 
 # fill

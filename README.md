@@ -12,8 +12,9 @@ protected write data. It is built in ASAP7 for a 1.0 GHz core clock at SS, 0.63 
 ![Top anantapur_hdm after its clock tree, with its eight partitions (run T5)](runs/anantapur_hdm_t5_cts.png)
 
 The design is **not signed off**. Both levels are synthesised and placed at full size,
-and the RTL is frozen. The partition is routed to GDS (record P2) and has had a whole
-sign-off run. The top has had one whole sign-off run in both modes (T7a), on a layout
+and the RTL is frozen. The partition is routed to GDS (record P2), its hold is repaired
+on the routed layout by an ECO stage (record P3), and its whole sign-off run is open only
+on clock and signal slew. The top has had one whole sign-off run in both modes (T7a), on a layout
 whose detailed routing was stopped after three passes at 137,378 violations (T6), so it
 fails routing, DRC, LVS and timing; its misses stand in `signoff/pending`. On the
 wider die (T7) the top places and legalizes, but its global route overflowed: by 22,429
@@ -40,8 +41,8 @@ the tree overflows by 139, under the stage's limit of 500; detailed routing left
 | Top size | at most 57,000 cells (1.5 times the planned 38,000) | 80,358 without buffers and ties (91,547 in all) | T3, A1 |
 | Partition utilization at the floorplan | 53% | 53.9% | P1 |
 | Top channels between partitions | at most 12 um | 11.61 um | O2 |
-| Setup and hold in both modes at SS and FF, hold at TT | met | partition routed: setup +165.4 / +58.6 ps (core_clk / ch_clk, SS), func hold -7.9 ps at FF on ch_clk, shift hold -169.8 ps at SS; top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6); top sign-off on the unfinished route: setup -599.9 ps at SS, func hold -192.8 ps at FF, shift hold -566.3 ps at SS (T7a); top after its tree and repair: setup -327.9 ps at SS, hold -16.1 ps at FF (T10); -457.9 ps at SS and -28.0 ps at FF (T13) | P2, T5, T6, T7a, T10, T13 |
-| Hold buffers | under 8% a partition, 10% at the top | 7.73% in the routed partition; 4.66% in the top after its clock tree (T13), 3.60% in T10, shift paths included | P2, T13, T10 |
+| Setup and hold in both modes at SS and FF, hold at TT | met | partition after its ECO: setup +58.6 ps at SS, hold +5.0 ps at FF in both modes, +11.2 ps at TT, +19.9 ps at SS (P3 sign-off); before it func hold -7.9 ps at FF, shift hold -169.8 ps at SS (P2); top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6); top sign-off on the unfinished route: setup -599.9 ps at SS, func hold -192.8 ps at FF, shift hold -566.3 ps at SS (T7a); top after its tree and repair: setup -327.9 ps at SS, hold -16.1 ps at FF (T10); -457.9 ps at SS and -28.0 ps at FF (T13) | P3, P2, T5, T6, T7a, T10, T13 |
+| Hold buffers | under 8% a partition, 10% at the top | 8.12% in the partition after its ECO (7.73% before it); 4.66% in the top after its clock tree (T13), 3.60% in T10, shift paths included | P3, P2, T13, T10 |
 | core_clk tree | 600 ps insertion, 100 ps skew | 680.1 ps mean over the top's flops, 145.0 ps skew over both levels at SS (top after its clock tree, estimated wires); 745.1 ps and 186.2 ps in T10 | T13, T10 |
 | ch_clk trees | 350 ps insertion, 80 ps skew | 378.0 ps, 96.5 ps in the routed partition at SS | P2 |
 | SLVT share | at most 28% of cells a level | 12.1% routed partition, 13.6% routed top | O2, T7a |
@@ -85,8 +86,9 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   points follow the wider die and T7a has the old one.
 - The top is 1.4 times the sign-off's size bar (80,358 cells against 57,000), mostly in
   the request buffer (records A1 and T3).
-- The partition misses hold in shift mode (-169.8 ps), clock and signal slew, and its
-  own drop share when fed only at the top's M7 crossings (records P2 and R9).
+- The partition misses clock and signal slew, and its own drop share when fed only at
+  the top's M7 crossings (records P2 and R9). Its hold buffers take 8.12% of its cell
+  area after the ECO stage, over the 8% allowed (record P3).
 - Four mutants survive at the top and three in the partition's draw, each explained in
   record B3. The data mover's spacing of one line a partition every two core cycles has
   no check, since the bench may not reach inside the design.
