@@ -79,6 +79,16 @@ Setup at SS is +58.6 ps, as in P2. The clocks and electrical checks stay open on
 pending rows of slew, and the other 24 checks passed. The mean ch_clk register arrival
 read from ``8_eco.spef`` is 320.3 ps at SS and 192.8 ps at FF (P2: 320.3 and 192.7 ps).
 
+Own hold record
+---------------
+
+``make hold-record LEVEL=hdm_channel`` on the layout of P3 fails on two counts. Hold
+buffers take 8.12% of the standard-cell area (2,363 cells, 241.1 um2). In shift mode its
+own timing of the outputs misses hold by 0.7 ps at TT at ``req_crd`` and by 9.9 ps at FF
+at ``req_crd`` and ``req_drop``, where sign-off's output hold item reads +21.3 ps at FF;
+the two differ in the output delay that they hold the port to, and the difference was
+not traced. Func mode passes at every corner (+5.0 ps at FF).
+
 Open items
 ----------
 
