@@ -61,6 +61,16 @@ four-state:
 scan-shift:
 	taskset -c $(OWN_CHECK_CPU) scripts/scan_shift.sh $(LEVEL)
 
+# lockstep simulation of the request buffer beside an earlier copy of it (REF=that copy's req_buffer.sv),
+# comparing every output on every cycle, reported in build/own_checks/req_buffer_lockstep
+LOCKSTEP_CYCLES ?= 4000000
+LOCKSTEP_SEED ?= 1
+
+.PHONY: req-buffer-lockstep
+
+req-buffer-lockstep:
+	taskset -c $(OWN_CHECK_CPU) scripts/req_buffer_lockstep.sh $(REF) $(LOCKSTEP_CYCLES) $(LOCKSTEP_SEED)
+
 # own checks of the layout, outside ci: hold record, SLVT share, floorplan widths and flat timing,
 # reported in build/own_checks/LEVEL. The top's checks read the partition views in TOP_CHANNEL_DIR.
 .PHONY: hold-record slvt-share floorplan-widths flat-timing

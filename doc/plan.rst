@@ -1305,6 +1305,19 @@ failing test, and names it. The landing checks run the bench, coverage (at
 least 90% of lines and branches) and the mutants at both levels on every
 change.
 
+One such change has been made since. Run T13 missed setup after its tree by
+457.9 ps at the request buffer's clock-gate enables, behind about 1,200 ps of
+logic from the list and queue counters (record T13). The request buffer now
+keeps three registers a list, loaded from the next counts: whether the list
+has requests in the array, the room in its head queue for a lane of each rank,
+and its queue's write slot. A lane's direct write then selects registered
+bits, and the links between stored lanes no longer wait for the split between
+direct and stored lanes. The ports behave as before on every cycle; a lockstep
+simulation of the two versions compares every output on every cycle (record
+B4). In the request buffer synthesized alone with ideal wires, the latest
+gate enable arrives 712 ps after the clock instead of 1,062 ps, for 63 more
+registers and 2.5% more cells.
+
 Two items were open at the freeze and would be such changes. The top's size
 misses the sign-off's bar (80,358 cells against at most 57,000, record A1),
 and the data mover's spacing of one line a partition every two core cycles

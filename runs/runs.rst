@@ -206,3 +206,4 @@ Records
 - `T7: top with a wider die, and the first sign-off run of the top <t7_top_route.rst>`_
 - `T10: top placed and legalized with the write-buffer fence <t10_top_route.rst>`_
 - `P3: partition ECO <p3_channel_eco.rst>`_
+- `B4: request buffer with registered list flags <b4_bench.rst>`_

@@ -234,7 +234,9 @@ module req_buffer #(
   // the list waits in the array; the rest are written into the array. Room is taken from the
   // registered count, so a pop in the same cycle is not counted. Lanes are placed even in the
   // cycle of a drop, which keeps the drop off this path; the list update then ignores them and
-  // their entries return through the pending map.
+  // their entries return through the pending map. Whether a list has entries in the array, the
+  // room for each lane rank and the write slot of each queue are registers of their own, loaded
+  // from the next counts, so that placement only selects registered bits.
   request_t [3:0]  lane_request;
   logic [3:0][3:0] lane_list;
   logic [3:0][1:0] lane_rank;
@@ -246,11 +248,18 @@ module req_buffer #(
   logic [8:0][COUNT_BITS-1:0] queue_count;
   logic [8:0][SLOT_BITS-1:0]  queue_read;
   logic [8:0]                 array_filled;
+  logic [8:0][3:0]            queue_room;
+  logic [8:0][SLOT_BITS-1:0]  queue_write;
+
+  // room for the lane of each rank behind a queue of this count
+  function automatic logic [3:0] queue_room_of(input logic [COUNT_BITS-1:0] count);
+    for (int k = 0; k < 4; k++) begin
+      queue_room_of[k] = 3'(k) + 3'(count) < 3'(QUEUE_DEPTH);
+    end
+  endfunction
 
   always_comb begin
-    for (int l = 0; l < 9; l++) begin
-      array_filled[l] = list_count[l] != 7'(queue_count[l]);
-    end
+    logic [3:0] room;
     for (int i = 0; i < 4; i++) begin
       lane_request[i] = {dec_write[i], dec_tag[16 * i +: 16], dec_line[30 * i +: 30], dec_mode};
       lane_list[i] = dec_hit[i] ? {1'b0, dec_chan[3 * i +: 3]} : MISS_LIST;
@@ -258,8 +267,8 @@ module req_buffer #(
       for (int j = 0; j < i; j++) begin
         lane_rank[i] = lane_rank[i] + 2'(dec_valid[j] && lane_list[j] == lane_list[i]);
       end
-      lane_direct[i] = dec_valid[i] && !array_filled[lane_list[i]]
-                       && 3'(lane_rank[i]) + 3'(queue_count[lane_list[i]]) < 3'(QUEUE_DEPTH);
+      room = queue_room[lane_list[i]];
+      lane_direct[i] = dec_valid[i] && !array_filled[lane_list[i]] && room[lane_rank[i]];
       lane_stored[i] = dec_valid[i] && !lane_direct[i];
     end
   end
@@ -365,16 +374,21 @@ module req_buffer #(
     end
   end
 
+  // A list's stored lanes are those past its room, so every later lane of a list with a stored lane
+  // is stored too. Links are found from the lane ranks, and only the link behind a stored lane waits
+  // for the split.
   always_comb begin
-    logic [3:0]      link_valid;
-    logic [3:0][5:0] link_from;
+    logic [3:0]      link_first;
+    logic [3:0]      link_later;
+    logic [3:0][5:0] link_to;
     for (int i = 0; i < 4; i++) begin
-      link_valid[i] = lane_stored[i] && array_filled[lane_list[i]];
-      link_from[i] = array_tail[lane_list[i]];
-      for (int j = 0; j < i; j++) begin
-        if (lane_stored[j] && lane_list[j] == lane_list[i]) begin
-          link_valid[i] = lane_stored[i];
-          link_from[i] = lane_entry[j];
+      link_first[i] = dec_valid[i] && lane_rank[i] == 2'd0 && array_filled[lane_list[i]];
+      link_later[i] = 1'b0;
+      link_to[i] = '0;
+      for (int j = 3; j > i; j--) begin
+        if (dec_valid[j] && lane_list[j] == lane_list[i]) begin
+          link_later[i] = 1'b1;
+          link_to[i] = lane_entry[j];
         end
       end
     end
@@ -382,9 +396,15 @@ module req_buffer #(
       next_enable[r] = 1'b0;
       next_value[r] = '0;
       for (int i = 0; i < 4; i++) begin
-        if (link_valid[i] && link_from[i] == 6'(r)) begin
+        // first lane behind the array tail
+        if (link_first[i] && array_tail[lane_list[i]] == 6'(r)) begin
           next_enable[r] = 1'b1;
           next_value[r] = next_value[r] | lane_entry[i];
+        end
+        // next lane of the list behind a stored lane
+        if (lane_stored[i] && link_later[i] && lane_entry[i] == 6'(r)) begin
+          next_enable[r] = 1'b1;
+          next_value[r] = next_value[r] | link_to[i];
         end
       end
     end
@@ -501,7 +521,7 @@ module req_buffer #(
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < REFILL_PORTS; p++) begin
       fill_list[p] <= refill_list[p];
-      fill_slot[p] <= queue_read[refill_list[p]] + SLOT_BITS'(queue_count[refill_list[p]]);
+      fill_slot[p] <= queue_write[refill_list[p]];
       fill_request[p] <= refill_request[p];
       fill_entry[p] <= refill_entry[p];
       fill_wline_held[p] <= refill_wline[p];
@@ -533,12 +553,10 @@ module req_buffer #(
     request_t [QUEUE_DEPTH-1:0]  slot_request;
     logic [QUEUE_DEPTH-1:0][5:0] slot_entry;
     logic [QUEUE_DEPTH-1:0][8:0] slot_wline;
-    logic [SLOT_BITS-1:0]        write_slot;
-
-    assign write_slot = queue_read[l] + SLOT_BITS'(queue_count[l]);
 
     for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_slot
       logic [REFILL_PORTS-1:0] fill_hit;
+      logic [3:0]              rank_hit;
       logic [3:0]              lane_hit;
       logic                    refill_hit;
       logic                    attach_hit;
@@ -563,9 +581,14 @@ module req_buffer #(
           wline = wline | (fill_hit[p] ? fill_wline[p] : 9'd0);
         end
         refill_hit = |fill_hit;
+
+        // the direct lane of each rank that would land here, from registered state only
+        for (int k = 0; k < 4; k++) begin
+          rank_hit[k] = !array_filled[l] && queue_room[l][k]
+                        && queue_write[l] + SLOT_BITS'(k) == SLOT_BITS'(j);
+        end
         for (int i = 0; i < 4; i++) begin
-          lane_hit[i] = lane_direct[i] && lane_list[i] == 4'(l)
-                        && write_slot + SLOT_BITS'(lane_rank[i]) == SLOT_BITS'(j);
+          lane_hit[i] = dec_valid[i] && lane_list[i] == 4'(l) && rank_hit[lane_rank[i]];
           data = data | (lane_hit[i] ? lane_request[i] : '0);
           entry = entry | (lane_hit[i] ? lane_entry[i] : 6'd0);
         end
@@ -707,6 +730,9 @@ module req_buffer #(
   logic [8:0][SLOT_BITS-1:0]  queue_next_read;
   logic [8:0]                 list_pop;
   logic [8:0][5:0]            array_head_next;
+  logic [8:0]                 array_next_filled;
+  logic [8:0][3:0]            queue_next_room;
+  logic [8:0][SLOT_BITS-1:0]  queue_next_write;
 
   always_comb begin
     for (int l = 0; l < 9; l++) begin
@@ -729,6 +755,9 @@ module req_buffer #(
       logic [6:0]            array_count;
       logic [6:0]            joined;
       logic [COUNT_BITS-1:0] kept;
+      logic [COUNT_BITS-1:0] queue_left;
+      logic [COUNT_BITS-1:0] queue_sum;
+      logic                  wrapped;
       pop = 7'(list_pop[l]);
       array_count = list_count[l] - 7'(queue_count[l]);
 
@@ -757,6 +786,26 @@ module req_buffer #(
         end
         queue_next_count[l] = kept + COUNT_BITS'(direct_add[l]) + COUNT_BITS'(refill_grant[l]);
       end
+
+      // The registered flags follow the next counts. A pop takes a request from the head queue and
+      // the list alike, and the queue never holds more than its depth, so the pop leaves the filled
+      // flag and the write slot as they are and only selects the room flags. A pop with no committed
+      // request, in a cycle with both a commit and a drop, wraps the list count and is handled apart.
+      queue_left = 7'(queue_count[l]) > list_ccount[l] ? COUNT_BITS'(list_ccount[l]) : queue_count[l];
+      queue_sum = queue_count[l] + COUNT_BITS'(direct_add[l]) + COUNT_BITS'(refill_grant[l]);
+      wrapped = list_pop[l] && list_ccount[l] == 7'd0;
+      if (flit_drop) begin
+        array_next_filled[l] = list_ccount[l] > 7'(queue_count[l]) || wrapped;
+        queue_next_write[l] = wrapped ? queue_write[l] : queue_read[l] + SLOT_BITS'(queue_left);
+        queue_next_room[l] = !list_pop[l] ? queue_room_of(queue_left)
+                           : queue_room_of((list_ccount[l] == 7'd0 ? queue_count[l] : queue_left)
+                                           - COUNT_BITS'(1));
+      end else begin
+        array_next_filled[l] = list_count[l] + 7'(list_add[l]) != 7'(queue_sum);
+        queue_next_write[l] = queue_write[l] + SLOT_BITS'(direct_add[l]) + SLOT_BITS'(refill_grant[l]);
+        queue_next_room[l] = list_pop[l] ? queue_room_of(queue_sum - COUNT_BITS'(1))
+                                         : queue_room_of(queue_sum);
+      end
     end
   end
 
@@ -769,6 +818,9 @@ module req_buffer #(
       list_ccount <= '0;
       queue_count <= '0;
       queue_read <= '0;
+      array_filled <= '0;
+      queue_room <= {9{queue_room_of('0)}};
+      queue_write <= '0;
     end else begin
       array_head <= array_next_head;
       array_tail <= array_next_tail;
@@ -777,6 +829,9 @@ module req_buffer #(
       list_ccount <= list_next_ccount;
       queue_count <= queue_next_count;
       queue_read <= queue_next_read;
+      array_filled <= array_next_filled;
+      queue_room <= queue_next_room;
+      queue_write <= queue_next_write;
     end
   end
 

@@ -31,8 +31,8 @@ the tree overflows by 139, under the stage's limit of 500; detailed routing left
 | Request rate, workload | at least 3960 a kilocycle | 4000 | B2 |
 | Last beat to requests queued, uncontended | at most 9 core cycles | 9 (port-visible measure, see B1) | B2 |
 | Sustained rate, 64-cycle credit loop | reported | 1031 a kilocycle | B1 |
-| Coverage | 90% of lines and branches | 99.6% and 99.3% | B2 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | B3 |
+| Coverage | 90% of lines and branches | 99.7% and 99.1% | B4 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | B4 |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | B3 |
 | Partition setup, placed, slow corner | within about 5% of the period | +301.5 ps ch_clk, +372.7 ps core_clk | P1 |
 | Top setup, placed, slow corner | within about 5% of the period | -49.0 ps core_clk, -5.3 ps write-buffer macro pins, with scan (T3); -25.8 ps with the write buffer fenced (T10); -173.9 ps with the request buffer fenced (T11); -180.8 ps with 16 um strips (T13) | T3, T10, T11, T13 |
@@ -72,8 +72,11 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   clock-gate enables (T13; 327.9 ps in T10), whose gates are clocked about 230 ps ahead
   of the registers that launch their enables, behind about 1,200 ps of enable logic at
   SS spread over the request buffer's fence; sign-off of T7a missed by 599.9 ps there.
-  The enable logic needs an RTL change, or the tree must clock the gates later. Placed
-  setup of T13 is -180.8 ps inside the request buffer and -142.3 ps at the link outputs.
+  The request buffer now keeps its list flags in registers (record B4), which brings
+  the latest enable from 1,062 to 712 ps in the unit synthesized alone with ideal wires;
+  no placed run has been made with it yet. Placed setup of T13 is -180.8 ps inside the
+  request buffer and -142.3 ps at the link outputs, and the pop paths into the list
+  counts miss by about 280 ps even with ideal wires.
 - The top's tree, repair, routing and ECO stages count the controller ports' budgets
   from the partition's mean ch_clk arrival (specification, section Clocks and modes),
   so the controller inputs no longer get about 580 ps of hold buffers (T10). One budget
@@ -101,8 +104,9 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 
 ## RTL freeze
 
-The RTL is frozen (specification, section RTL freeze). An RTL change now needs a
-reason from a report, a review finding or a failing test, and `make ci` runs the
+The RTL is frozen (specification, section RTL freeze). One change has been made since,
+for the request buffer's clock-gate enables that T13 missed by 457.9 ps (record B4).
+An RTL change now needs a reason from a report, a review finding or a failing test, and `make ci` runs the
 bench, coverage (90% of lines and branches) and mutants on both levels for every
 change.
 
