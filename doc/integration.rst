@@ -6,8 +6,8 @@ Anantapur-HDM sits between the link layer of one x8 CXL port and eight DRAM
 controllers. The link layer connects to the ``lnk_*`` ports and the
 configuration master to ``s_axil_*``, both on the west edge. Controller N
 connects to ``mcN_*`` on the north edge (N = 0 to 3) or the south edge (N = 4
-to 7), directly above or below partition N. The die is 333.9 by 364.5 um
-from run T13 (specification, section Die and spine). The block uses all metal layers, M1 to M9, so
+to 7), directly above or below partition N. The die is 369.8 by 364.5 um
+from run T14 (specification, section Die and spine). The block uses all metal layers, M1 to M9, so
 nothing may be routed over it. Ports and registers are specified in Ports and
 registers, and timing budgets in the specification, section Clocks and modes.
 

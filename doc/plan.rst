@@ -991,17 +991,20 @@ Die and spine
 The RTL is frozen (section RTL freeze), and with it the floorplan. The
 partitions' 53% starting utilization gives their 57.9 by 113.9 um outline,
 and the die follows from it and from the top's first synthesis. The die grows
-west until the top's synthesized logic fits at a density of 0.42. The density
+west until the top's synthesized logic fits at a density of 0.42, and from run
+T14 until the request buffer fits its band at 0.32 (below). The density
 was 0.55 up to run T6, for a die of 316.7 by 358.6 um. In T6 the spine's west
 region was placed at 59%, because scan, buffers and repair add about a fifth
 to the synthesized area, and detailed routing did not converge there (record
 T6). From run T7 to T12 the die was 336.1 by 358.6 um. From run T13 the
 routing strips above and below the write-buffer macros are 16 um tall instead
-of 13 um, and the die is 333.9 by 364.5 um, which is larger than the planned
+of 13 um, and the die was 333.9 by 364.5 um. From run T14 the request buffer
+lies in a band of 237.1 um centred on the spine instead of over the die's
+height, and the die is 369.8 by 364.5 um, which is larger than the planned
 290 by 380 um. The remaining figures in this section are those of run T1
 unless a run is named.
 
-The die is 333.9 by 364.5 um (T13). A spine 116.1 um tall runs west to east
+The die is 369.8 by 364.5 um (T14). A spine 116.1 um tall runs west to east
 through the middle from y = 124.2 um. Its height is the 84 um of the
 write-buffer macros plus strips of 16 um above and below them, which carry
 east-west tracks and hold no cells. Over the macros, M1 to M4 are blocked, and
@@ -1014,21 +1017,29 @@ across each column there (record T10); the taller strips add about 350
 east-west tracks on M2, M4 and M6.
 
 From the west edge, the spine holds the port registers, CRC, unpack,
-decoders and configuration registers in a west region 135.2 um wide (T13), and
-the west column, 60.3 um wide from the core's edge to the partitions, holds
-the request buffer over the die's height (T11). The write buffer stands from
-x = 136.2 to 324.0 um (T13) as four facing pairs of macros (bank 0 in MY,
+decoders and configuration registers in a west region 171.0 um wide (T14), and
+the west column, 96.1 um wide from the core's edge to the partitions, holds
+the request buffer (T14). The write buffer stands from
+x = 172.1 to 359.9 um (T14) as four facing pairs of macros (bank 0 in MY,
 bank 1 in R0), each pair around a logic channel. The broadcast bus register
-region lies between the second and third pairs at x = 224.7 um, and the
+region lies between the second and third pairs at x = 260.6 um, and the
 dispatch registers of partitions 2, 3, 6 and 7 lie east of the write buffer.
 Each of the two regions also holds the inverters and buffers between its
 registers and the partition pins. The request buffer is held in a fence west
-of the partitions over the die's height (x = 1.1 to 61.3 um), and the write
-buffer's own logic is left to the placer, which puts it in the logic channels
-and in the west region beside the first pair (run T11). With the write buffer
-fenced west of the macros instead, every macro's data nets crossed the spine,
-and the global route overflowed over the macros and across the partitions
-(run T10).
+of the partitions, and the write buffer's own logic is left to the placer,
+which puts it in the logic channels and in the west region beside the first
+pair (run T11). With the write buffer fenced west of the macros instead, every
+macro's data nets crossed the spine, and the global route overflowed over the
+macros and across the partitions (run T10).
+
+The request buffer's nets leave its fence eastward through the spine, since
+the partitions leave the top nothing below M7. With the fence over the die's
+height at 60.3 um wide (T13), the first detailed routing pass left 86% of its
+markers inside the fence, most of them within 40 um of the spine's edges
+(record T13). From run T14 the fence is a band centred on the spine that
+reaches 60 um beside partitions 0 and 4 (y = 63.7 to 300.8 um), and the die
+grows west until the request buffer fills it at a density of 0.32 (x = 1.1 to
+97.2 um). The west column above and below the band has no rows.
 
 Partitions 0 to 3 sit north of the spine from west to east in R0 and
 partitions 4 to 7 south of it in MX, so that each outer edge faces its

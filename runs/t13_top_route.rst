@@ -235,8 +235,50 @@ minutes and 25 GB, and left 320,442 violations (T6's second pass on the old die 
    Metal Spac.   6626  18911   4311   2731    846    384
    CutSpcTbl (V3 7378, V4 7833, V5 1241, V6 1163)
 
-The router had started its second pass when the session's runs were stopped, so
-whether the count falls in later passes, and where the violations lie, is not known.
+A second run from the same database reached 307,217 violations at a fifth of its
+second pass after about 40 minutes and was stopped, since the pass was taking longer
+than the first; whether the count falls in later passes is not known.
+
+Where the first pass leaves its violations
+------------------------------------------
+
+A probe ran the route stage's router on ``6_grt.odb`` for its first pass alone, with
+the same 8 threads, and wrote its report (``detailed_route -droute_end_iter 0
+-output_drc``). It counted the same 320,442 violations; its report lists 65,740 markers
+with a box. Counted by where a marker's centre lies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Markers
+     - Most common
+   * - Request buffer's fence (x below 61.3 um)
+     - 56,771 (86%)
+     - shorts 9,673, cut spacing 9,330, end of line 9,132, end-of-line keep-out 9,039
+   * - Spine's west region
+     - 6,466
+     - rechecks 2,680, metal spacing 1,207
+   * - Write buffer, its channels and the bus register region
+     - 2,313
+     - rechecks 1,285
+   * - Edge strips, over and between the partitions, dispatch region
+     - 190
+     -
+
+In the fence they lie on M3 (16,328), M2 (12,055), M4 (6,320), M5 (5,556) and the vias
+between, 92,228 of their sources are request-buffer nets and 4,910 clock nets. The map
+counts them by 10 um tile (blue few, green about 500, red about 1,000 and magenta more):
+they cover the whole fence, thickest within about 40 um of the spine's edges beside
+partitions 0 and 4, where the request buffer's nets turn east into the spine. The
+picture was drawn from the report by ``flow/anantapur_hdm/picture.py markers``.
+
+.. image:: anantapur_hdm_t13_route_markers.png
+
+So the fence's wiring, not the write buffer or the partitions' pins, stops the router:
+the request buffer is a tall column 60.3 um wide whose nets all leave through its
+middle third. Run T14 replaces it by a wider band centred on the spine
+(specification, section Die and spine).
 
 What was not run
 ----------------

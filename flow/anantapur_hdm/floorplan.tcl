@@ -110,6 +110,20 @@ set buffer_span [expr {4 * $pair_width + $bus_width + $dispatch_width + $core_ma
 set core_height [expr {$die_height - 2 * $core_margin}]
 set missing [expr {$cell_area / $logic_density - ($partition_span - $buffer_span) * $spine_height}]
 set west_extension [expr {ceil(max(0, $missing / $core_height) / $column_grid) * $column_grid}]
+
+# request buffer band
+# The request buffer's nets leave its fence eastward through the spine. With the fence over the die's
+# height at 60 um wide (T13), the first detailed routing pass left 86% of its markers inside the fence,
+# most of them where it meets the spine. The fence is now a band centred on the spine that reaches 60 um
+# beside the partitions, as wide as the request buffer needs at a density of 0.32, and the west column
+# above and below it has no rows.
+set request_reach 60.0
+set request_density 0.32
+set band_y0 [expr {$spine_y0 - ceil($request_reach / $row_grid) * $row_grid}]
+set band_y1 [expr {$spine_y1 + ceil($request_reach / $row_grid) * $row_grid}]
+set request_width [expr {[dict get $areas u_req_buffer] / double($dbu) / $dbu / $request_density / ($band_y1 - $band_y0)}]
+set west_extension [expr {max($west_extension,
+    ceil(($core_margin + $request_width - $end_margin) / $column_grid) * $column_grid)}]
 set die_width [expr {ceil(($partition_span + $west_extension) / $column_grid) * $column_grid}]
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \
@@ -118,7 +132,7 @@ source $::env(MAKE_TRACKS)
 
 puts $report "partition abstract: [format %.3f $channel_width] x [format %.3f $channel_height] um"
 puts $report "die: [format %.3f $die_width] x [format %.3f $die_height] um"
-puts $report "west extension for [format %.0f $cell_area] um2 of logic at [format %.2f $logic_density]: [format %.3f $west_extension] um"
+puts $report "west extension for [format %.0f $cell_area] um2 of logic at [format %.2f $logic_density], and for the request buffer's band: [format %.3f $west_extension] um"
 puts $report "partition gap: [format %.3f $gap] um, end margin [format %.3f $end_margin] um, edge strip [format %.2f $south_y] um"
 puts $report "spine: y [format %.2f $spine_y0] to [format %.2f $spine_y1] um, [format %.2f $spine_height] um tall"
 
@@ -245,6 +259,11 @@ foreach {y0 y1} [list $south_y [expr {$south_y + $channel_height}] $north_y [exp
 }
 puts $report "rows removed in the partition gaps and east of the partitions"
 
+foreach {y0 y1} [list $core_margin $band_y0 $band_y1 [expr {$die_height - $core_margin}]] {
+    remove_rows $core_margin $y0 $partition_x0 $y1
+}
+puts $report "rows removed in the west column above and below the request buffer's band"
+
 # rows and taps
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
     -halo_width_x 1.08 -halo_width_y 1.08
@@ -322,7 +341,7 @@ fence dispatch_register [list $dispatch_x0 $spine_y0 $core_x1 $spine_y1] $dispat
 puts $report "dispatch region: [llength $dispatch_registers] registers"
 
 # request buffer
-# The request buffer is held west of the partitions over the die's height, and the write buffer is left to
+# The request buffer is held west of the partitions in its band, and the write buffer is left to
 # the global placer, which puts each macro's read and write logic beside the macro. With the write buffer
 # held west of the macros instead (T10), the macros' buses, the bus register's outputs and the mover's nets
 # crossed the spine, and global routing overflowed over the first two pairs and across the partitions.
@@ -336,8 +355,8 @@ foreach inst [$block getInsts] {
         set request_area [expr {$request_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
-fence request_buffer [list $core_margin $core_margin $partition_x0 [expr {$die_height - $core_margin}]] $request_cells
-puts $report "request-buffer region: [llength $request_cells] cells, [format %.0f $request_area] um2, from x [format %.2f $core_margin] to [format %.2f $partition_x0]"
+fence request_buffer [list $core_margin $band_y0 $partition_x0 $band_y1] $request_cells
+puts $report "request-buffer region: [llength $request_cells] cells, [format %.0f $request_area] um2, x [format %.2f $core_margin] to [format %.2f $partition_x0], y [format %.2f $band_y0] to [format %.2f $band_y1]"
 
 # controller pins
 # Each channel port sits on the die edge straight outside the partition pin that it connects to.

@@ -1,5 +1,6 @@
 import argparse
 import csv
+import re
 import struct
 import zlib
 
@@ -104,6 +105,30 @@ def heat_map_picture(args):
     canvas.write(args.output)
 
 
+# detailed-routing markers of a router report, counted by 10 um tile; 1,000 a tile is drawn at 100
+def marker_picture(args):
+    pattern = re.compile(r"bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\)")
+    counts = {}
+    with open(args.report) as stream:
+        for line in stream:
+            match = pattern.search(line)
+            if match:
+                x0, y0, x1, y1 = map(float, match.groups())
+                tile = (int((x0 + x1) / 2 // 10), int((y0 + y1) / 2 // 10))
+                counts[tile] = counts.get(tile, 0) + 1
+    if not counts:
+        raise SystemExit(f"no marker with a box in {args.report}")
+    macros = read_boxes(args.macros)
+    die_x = max(max(macro[3] for macro in macros), max(x for x, _ in counts) * 10 + 10)
+    die_y = max(max(macro[4] for macro in macros), max(y for _, y in counts) * 10 + 10)
+    canvas = Canvas(die_x, die_y, args.width, (0, 0, 0))
+    for (x, y), count in counts.items():
+        canvas.fill(x * 10, y * 10, x * 10 + 10, y * 10 + 10, colour(count / 10))
+    for _, *box in macros:
+        canvas.outline(*box, (255, 255, 255))
+    canvas.write(args.output)
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(required=True)
 cells = commands.add_parser("cells")
@@ -117,5 +142,11 @@ heat_map.add_argument("macros")
 heat_map.add_argument("output")
 heat_map.add_argument("--width", type=int, default=1000)
 heat_map.set_defaults(draw=heat_map_picture)
+markers = commands.add_parser("markers")
+markers.add_argument("report")
+markers.add_argument("macros")
+markers.add_argument("output")
+markers.add_argument("--width", type=int, default=1000)
+markers.set_defaults(draw=marker_picture)
 arguments = parser.parse_args()
 arguments.draw(arguments)
