@@ -22,7 +22,10 @@ with the write buffer's logic fenced west of its macros (T10), and by 1,261 over
 macros with the request buffer fenced west of the partitions instead (T11, record T10).
 With routing strips of 16 um above and below the macros (T13), the global route after
 the tree overflows by 139, under the stage's limit of 500; detailed routing left
-320,442 violations after its first pass and was stopped there (record T13).
+320,442 violations after its first pass and was stopped there (record T13), 86% of its
+markers inside the request buffer's fence, a column 60.3 um wide over the die's height.
+Run T14 places the request buffer in a wider band centred on the spine instead, with the
+partition's ECO and the request buffer's registered list flags (record B4).
 
 ## Targets and results
 
@@ -62,7 +65,8 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   734.8 ps at SS, from a few routes that detour at the east edge of the request buffer's
   fence next to partition 4 (five gated clock nets among them, one with a 2,038 ps
   clock slew): the fence spans the die's height, but its nets leave it eastward only
-  through the spine. Electrical repair on global-route parasitics took about 55
+  through the spine. The first routing pass left 86% of its markers inside the fence,
+  thickest within about 40 um of the spine's edges. Electrical repair on global-route parasitics took about 55
   minutes, since the resizer routes the grid again for each buffer. The locked limits
   allow no signal above M7.
 - Hold at the top is repaired on the routed database by the ECO stage (`make top-eco`),
