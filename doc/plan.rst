@@ -1039,7 +1039,8 @@ markers inside the fence, most of them within 40 um of the spine's edges
 (record T13). From run T14 the fence is a band centred on the spine that
 reaches 60 um beside partitions 0 and 4 (y = 63.7 to 300.8 um), and the die
 grows west until the request buffer fills it at a density of 0.32 (x = 1.1 to
-97.2 um). The west column above and below the band has no rows.
+97.2 um). The west column above and below the band has no rows for cells, only
+a stub at the core's edge that its end cap fills.
 
 Partitions 0 to 3 sit north of the spine from west to east in R0 and
 partitions 4 to 7 south of it in MX, so that each outer edge faces its

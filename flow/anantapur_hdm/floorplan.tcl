@@ -259,8 +259,11 @@ foreach {y0 y1} [list $south_y [expr {$south_y + $channel_height}] $north_y [exp
 }
 puts $report "rows removed in the partition gaps and east of the partitions"
 
+# A stub of two sites, which its end cap fills, stays at the core's west edge of each such row, because
+# check_placement indexes the rows by height and fails on a height that has no row at all.
+set stub [expr {2.0 * [[[lindex [$block getRows] 0] getSite] getWidth] / $dbu}]
 foreach {y0 y1} [list $core_margin $band_y0 $band_y1 [expr {$die_height - $core_margin}]] {
-    remove_rows $core_margin $y0 $partition_x0 $y1
+    remove_rows [expr {$core_margin + $stub}] $y0 $partition_x0 $y1
 }
 puts $report "rows removed in the west column above and below the request buffer's band"
 
