@@ -174,6 +174,17 @@ the stage was not reached.
      - 408 after the first ECO pass, 0 after five
      - 2,983 um2 of cells, 2,363 hold buffers (8.12%)
 
+   * - T14
+     - anantapur_hdm
+     - request buffer in a band centred on the spine, registered list flags (B4),
+       partition views of P3; placed and legalized
+     - -1.2 (core_clk), -39.5 (link outputs), -57.4 (partition outputs)
+     - -2.2 (core_clk)
+     - not timed
+     - probe with 30% / 15% held back: 13,547 (T13: 27,571)
+     - \-
+     - 14,876 um2 of cells placed; request-buffer band at 37.2%
+
    * - R9
      - hdm_channel
      - static drop on the routed layout of P2, 4.24 mV (0.67%) on VDD and 4.09 mV
@@ -207,3 +218,4 @@ Records
 - `T10: top placed and legalized with the write-buffer fence <t10_top_route.rst>`_
 - `P3: partition ECO <p3_channel_eco.rst>`_
 - `B4: request buffer with registered list flags <b4_bench.rst>`_
+- `T14: request buffer in a band centred on the spine <t14_top_place.rst>`_

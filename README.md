@@ -25,7 +25,9 @@ the tree overflows by 139, under the stage's limit of 500; detailed routing left
 320,442 violations after its first pass and was stopped there (record T13), 86% of its
 markers inside the request buffer's fence, a column 60.3 um wide over the die's height.
 Run T14 places the request buffer in a wider band centred on the spine instead, with the
-partition's ECO and the request buffer's registered list flags (record B4).
+partition's ECO and the request buffer's registered list flags (record B4); it places
+within 1.2 ps of the core_clk period (T13: 180.8 ps), and its tree, routing and sign-off
+have not run yet (record T14).
 
 ## Targets and results
 
@@ -38,7 +40,7 @@ partition's ECO and the request buffer's registered list flags (record B4).
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | B4 |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | B3 |
 | Partition setup, placed, slow corner | within about 5% of the period | +301.5 ps ch_clk, +372.7 ps core_clk | P1 |
-| Top setup, placed, slow corner | within about 5% of the period | -49.0 ps core_clk, -5.3 ps write-buffer macro pins, with scan (T3); -25.8 ps with the write buffer fenced (T10); -173.9 ps with the request buffer fenced (T11); -180.8 ps with 16 um strips (T13) | T3, T10, T11, T13 |
+| Top setup, placed, slow corner | within about 5% of the period | -49.0 ps core_clk, -5.3 ps write-buffer macro pins, with scan (T3); -25.8 ps with the write buffer fenced (T10); -173.9 ps with the request buffer fenced (T11); -180.8 ps with 16 um strips (T13); -1.2 ps with the request buffer in a band and registered list flags (T14) | T3, T10, T11, T13, T14 |
 | Top global route | no overflow | 139 after the tree and 15 passes (router total 383), 28 of it over the write buffer (T13); 1,261 at placement, 1,222 over the macros (T11); 22,429 after the tree with the write buffer fenced (T10) | T13, T11, T10 |
 | Partition size | 22,000 cells planned | 12,023 after synthesis | P1 |
 | Top size | at most 57,000 cells (1.5 times the planned 38,000) | 80,358 without buffers and ties (91,547 in all) | T3, A1 |
