@@ -126,9 +126,48 @@ M5 to M7 pass over the macros; at the stage's own margins T13 overflowed there b
 and T13's first detailed pass left 2,313 markers in the write buffer's span. The
 margins of the stage itself were not changed.
 
+Clock tree
+----------
+
+The tree stage (``make top-cts``, 8 threads) took 31 minutes (T13: 92), most of it in
+hold repair, from ``5_cts_timing.rpt`` and ``5_cts_clocks.rpt``:
+
+.. list-table:: After the tree and its hold repair
+   :header-rows: 1
+
+   * - Figure
+     - T13
+     - T14
+   * - core_clk setup WNS at SS
+     - -572.2 ps (7,649 endpoints)
+     - -243.1 ps (4,305 endpoints, -117.6 ns)
+   * - core_clk setup WNS at TT / FF
+     - not recorded
+     - -8.6 ps / +38.9 ps
+   * - Hold WNS at FF
+     - -28.0 ps
+     - -26.6 ps (389 endpoints)
+   * - Hold buffers
+     - 7,643 (4.66%)
+     - 5,006 (3.19%)
+   * - core_clk insertion, mean over the top's flops, SS
+     - 680.1 ps
+     - 650.5 ps
+   * - core_clk skew over both levels, SS / FF
+     - 145.0 ps / not recorded
+     - 136.6 ps / 88.9 ps
+   * - ch_clk setup WNS at SS
+     - +114.7 ps after repair
+     - +231.2 ps
+
+The worst setup path now starts at the decoder's ``dec_hit[3]`` (clocked at 697.5 ps)
+and ends at a row clock-gate enable (``g_row[46].u_row_gate``) through the lane's list
+select, at 1,674.0 ps. The partitions' taps lie 20.5 to 57.8 ps after the top's mean,
+and the write-buffer macros 33.8 ps ahead to 31.8 ps after it.
+
 What was not run
 ----------------
 
-The tree stage of T14 was started and had not finished when these figures were taken;
-repair, routing and sign-off have not run on T14. Variant A ran only to legalization
+Electrical repair, routing, the ECO and sign-off have not run on T14; the stricter
+global-route margins were used only in the probes. Variant A ran only to legalization
 and the probe, and is not part of the flow.

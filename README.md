@@ -26,8 +26,8 @@ the tree overflows by 139, under the stage's limit of 500; detailed routing left
 markers inside the request buffer's fence, a column 60.3 um wide over the die's height.
 Run T14 places the request buffer in a wider band centred on the spine instead, with the
 partition's ECO and the request buffer's registered list flags (record B4); it places
-within 1.2 ps of the core_clk period (T13: 180.8 ps), and its tree, routing and sign-off
-have not run yet (record T14).
+within 1.2 ps of the core_clk period (T13: 180.8 ps) and misses setup by 243.1 ps after
+its tree (T13: 572.2 ps); its repair, routing and sign-off have not run yet (record T14).
 
 ## Targets and results
 
