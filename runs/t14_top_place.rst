@@ -165,9 +165,14 @@ and ends at a row clock-gate enable (``g_row[46].u_row_gate``) through the lane'
 select, at 1,674.0 ps. The partitions' taps lie 20.5 to 57.8 ps after the top's mean,
 and the write-buffer macros 33.8 ps ahead to 31.8 ps after it.
 
+Electrical repair (``make top-repair``, 5.5 minutes) left setup as it was: -245.5 ps at
+SS on 4,389 endpoints in func mode with scan_en held at 0 (-243.1 ps before it in the
+same report), and hold at SS -31.2 ps (``5_repair_timing.rpt``); the block has 109,463
+cells after it.
+
 What was not run
 ----------------
 
-Electrical repair, routing, the ECO and sign-off have not run on T14; the stricter
+Global and detailed routing, the ECO and sign-off have not run on T14; the stricter
 global-route margins were used only in the probes. Variant A ran only to legalization
 and the probe, and is not part of the flow.

@@ -27,7 +27,8 @@ markers inside the request buffer's fence, a column 60.3 um wide over the die's 
 Run T14 places the request buffer in a wider band centred on the spine instead, with the
 partition's ECO and the request buffer's registered list flags (record B4); it places
 within 1.2 ps of the core_clk period (T13: 180.8 ps) and misses setup by 243.1 ps after
-its tree (T13: 572.2 ps); its repair, routing and sign-off have not run yet (record T14).
+its tree (T13: 572.2 ps), 245.5 ps after electrical repair; its routing and sign-off
+have not run yet (record T14).
 
 ## Targets and results
 
