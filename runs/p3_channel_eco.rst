@@ -82,12 +82,26 @@ read from ``8_eco.spef`` is 320.3 ps at SS and 192.8 ps at FF (P2: 320.3 and 192
 Own hold record
 ---------------
 
-``make hold-record LEVEL=hdm_channel`` on the layout of P3 fails on two counts. Hold
+``make hold-record LEVEL=hdm_channel`` on the layout of P3 first failed on two counts. Hold
 buffers take 8.12% of the standard-cell area (2,363 cells, 241.1 um2). In shift mode its
-own timing of the outputs misses hold by 0.7 ps at TT at ``req_crd`` and by 9.9 ps at FF
-at ``req_crd`` and ``req_drop``, where sign-off's output hold item reads +21.3 ps at FF;
-the two differ in the output delay that they hold the port to, and the difference was
-not traced. Func mode passes at every corner (+5.0 ps at FF).
+own timing of the outputs missed hold by 0.7 ps at TT at ``req_crd`` and by 9.9 ps at FF
+at ``req_crd`` and ``req_drop``, where sign-off's output hold item reads +21.3 ps at FF.
+Func mode passes at every corner (+5.0 ps at FF).
+
+The two differed only in the register that ``at_mean_arrival`` chose as the outputs'
+reference (TT: 280.8 ps against 245.0 ps). The kit's clock gates time their CLK to GCLK
+fall on the condition ENA + !ENA SE, which is constant one with ``scan_en`` held, and
+OpenSTA then drops the unconditional rise arc, so in shift mode no rising edge left a
+clock gate: 3,900 of 4,232 register clock pins were reached by one edge only, and the
+mean came from the 332 ungated registers. The SDC was also read before the SPEF, so the
+latencies had no wires. The record now times each mode and corner in a session of its
+own, reads copies of the libraries without that condition, reads the SPEF before and
+after the SDC, and fails when a register clock pin sees one edge only. Rerun on P3's
+layout (CPUs 8 to 14, one thread a session, 2 min 22 s), it matches sign-off's reference
+registers and output hold at every corner (+58.7, +35.2 and +21.3 ps at ``req_crd``)
+and its shift hold (+19.9, +11.2 and +5.0 ps). It still fails on the hold buffers'
+share. It was seen to fail on a missing SPEF, on a session that was killed, on a time-out
+and, with the library copies left out, on the one-edge check.
 
 Open items
 ----------

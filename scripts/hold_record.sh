@@ -161,43 +161,70 @@ if [[ $tree -eq 0 ]]; then
   failed=1
 fi
 
-# one session a mode, three corners each
-run_mode() {
-  local mode=$1
-  local log=$work/orfs/logs/asap7/$level/base/hold_record_$mode.log
-  HOLD_LEVEL=$level HOLD_MODE=$mode HOLD_ODB=$work/design.odb HOLD_SPEF=$spef HOLD_TREE=$tree \
-    HOLD_SDC=$root/constraints/$level.$mode.sdc HOLD_TABLE=$work/pairs_$mode.tsv \
+# one session a mode and corner
+# Each corner is timed in a session of its own, because with several corners loaded the latencies that the SDC
+# takes from the layout (at_mean_arrival) and those of generated clocks can mix corners.
+corners="slow typ fast"
+run_session() {
+  local mode=$1 corner=$2 buffers=$3
+  local name=hold_record_${mode}_$corner
+  local log=$work/orfs/logs/asap7/$level/base/$name.log
+  rm -f "$log"
+  HOLD_LEVEL=$level HOLD_MODE=$mode HOLD_CORNER=$corner HOLD_BUFFERS=$buffers HOLD_ODB=$work/design.odb \
+    HOLD_LIBRARY_DIR=$work/liberty \
+    HOLD_SPEF=$spef HOLD_TREE=$tree HOLD_SDC=$root/constraints/$level.$mode.sdc HOLD_TABLE=$work/pairs_${mode}_$corner.tsv \
     timeout "$timeout" make -j1 --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" \
     WORK_HOME="$work/orfs" NUM_CORES=1 CHANNEL_DIR="$channel_dir" \
-    run RUN_SCRIPT="$root/scripts/hold_record.tcl" RUN_LOG_NAME_STEM="hold_record_$mode" > "$work/make_$mode.log" 2>&1
+    run RUN_SCRIPT="$root/scripts/hold_record.tcl" RUN_LOG_NAME_STEM="$name" > "$work/make_${mode}_$corner.log" 2>&1
   local status=$?
   if [[ $status -eq 124 ]]; then
-    note "$mode: timed out after $timeout s"
+    note "$mode $corner: timed out after $timeout s"
     return 1
   fi
-  if [[ $status -ne 0 ]] || ! grep -qs '^HOLD DONE' "$log"; then
-    note "$mode: session failed (exit $status)"
-    grep -hE '^HOLD ERROR|ERROR' "$log" "$work/make_$mode.log" 2>/dev/null | head -5 | tee -a "$report"
+  if [[ $status -ne 0 ]] || ! grep -qsx "HOLD DONE $mode $corner" "$log"; then
+    note "$mode $corner: session failed (exit $status)"
+    grep -hE '^HOLD ERROR|ERROR' "$log" "$work/make_${mode}_$corner.log" 2>/dev/null | head -5 | tee -a "$report"
     return 1
   fi
-  grep -E '^HOLD PARASITICS' "$log" | sed "s/^HOLD /$mode: /" >> "$report"
+  grep -E '^HOLD PARASITICS' "$log" | sed "s/^HOLD /$mode $corner: /" >> "$report"
+  record "$mode $corner: $(sed -n 's/^HOLD GATE CONDITIONS //p' "$log") clock gate arcs read without their enable condition"
+  local one_edge
+  one_edge=$(sed -n 's/^HOLD ONE EDGE //p' "$log")
+  if [[ ! $one_edge =~ ^([0-9]+)\ ?(.*)$ ]]; then
+    note "$mode $corner: no count of register clock pins that miss a clock edge"
+    return 1
+  fi
+  if [[ ${BASH_REMATCH[1]} -gt 0 ]]; then
+    note "$mode $corner: ${BASH_REMATCH[1]} register clock pins see one clock edge only, so their hold is untimed" \
+      "(${BASH_REMATCH[2]} ...)"
+    return 1
+  fi
   local renamed
   renamed=$(sed -n 's/^HOLD RENAMED NETS //p' "$log")
   if [[ -n $spef && $renamed != "$(cat "$spef.renamed")" ]]; then
-    note "$mode: $renamed nets renamed, but $(cat "$spef.renamed") in the SPEF"
+    note "$mode $corner: $renamed nets renamed, but $(cat "$spef.renamed") in the SPEF"
     return 1
   fi
   return 0
 }
 
-rm -f "$work"/pairs_*.tsv
+# the hold buffers are counted once, in the first functional session
+rm -f "$work"/pairs_*.tsv "$work"/make_*.log
+buffers=1
 for mode in func shift; do
-  run_mode $mode || failed=1
+  for corner in $corners; do
+    run_session $mode $corner $buffers || failed=1
+    buffers=0
+  done
 done
-if [[ $failed -ne 0 && ! -f $work/pairs_func.tsv ]]; then
+if [[ $failed -ne 0 ]] && ! compgen -G "$work/pairs_func_*.tsv" > /dev/null; then
   finish 1
 fi
-cat "$work"/pairs_*.tsv >> "$table" 2>/dev/null
+for mode in func shift; do
+  for corner in $corners; do
+    cat "$work/pairs_${mode}_$corner.tsv" >> "$table" 2>/dev/null
+  done
+done
 
 # pairs that must be timed
 required="func:core_clk:core_clk shift:scan_clk:scan_clk"
@@ -211,7 +238,7 @@ else
 fi
 for pair in $required; do
   IFS=: read -r mode launch capture <<< "$pair"
-  for corner in slow typ fast; do
+  for corner in $corners; do
     if ! awk -F'\t' -v m="$mode" -v c="$corner" -v l="$launch" -v k="$capture" \
         '$2 == m && $3 == c && $4 == l && $5 == k { found = 1 } END { exit !found }' "$table"; then
       note "$mode $corner: no hold path from $launch to $capture"
@@ -235,10 +262,15 @@ for miss in "${misses[@]}"; do
   note "$miss"
   failed=1
 done
-grep -h '^HOLD MISSES' "$work"/orfs/logs/asap7/$level/base/hold_record_*.log 2>/dev/null | sed 's/^HOLD MISSES /misses: /' >> "$report"
+for mode in func shift; do
+  for corner in $corners; do
+    grep -h '^HOLD MISSES' "$work/orfs/logs/asap7/$level/base/hold_record_${mode}_$corner.log" 2>/dev/null |
+      sed 's/^HOLD MISSES /misses: /' >> "$report"
+  done
+done
 
 # hold buffers against the standard cells
-log=$work/orfs/logs/asap7/$level/base/hold_record_func.log
+log=$work/orfs/logs/asap7/$level/base/hold_record_func_${corners%% *}.log
 buffers=$(grep -m1 '^HOLD BUFFERS ' "$log" 2>/dev/null)
 if [[ ! $buffers =~ ^HOLD\ BUFFERS\ ([0-9]+)\ ([0-9.]+)\ ([0-9.]+)\ ([0-9.]+)$ ]]; then
   note "no hold buffer figure"
