@@ -110,8 +110,11 @@ $(eval $(call top-stamp,grt,$(TOP_BUILD)/5_repair.odb $(TOP_ABSTRACT) $(TOP_TYPI
 TOP_ROUTE_PASSES ?= 40
 $(eval $(call top-stamp,route,$(TOP_BUILD)/6_grt.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
 	$(TOP_FLOW)/route.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ROUTE_PASSES)))
+# The ECO's router starts from a routed database, with only the changed nets and any violations that the route
+# stage left, so it gets fewer passes.
+TOP_ECO_PASSES ?= 20
 $(eval $(call top-stamp,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) \
-	$(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ROUTE_PASSES)))
+	$(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ECO_PASSES)))
 $(eval $(call top-stamp,final,$(TOP_BUILD)/6_eco.odb $(wildcard $(TOP_CHANNEL_GDS)) $(TOP_ABSTRACT) \
 	$(TOP_SETTINGS) $(TOP_FLOW)/final.tcl))
 
@@ -138,7 +141,7 @@ $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef &: $(TOP_BUILD)/route.inputs
 # hold repair on the routed database, with its nets routed again
 top-eco: $(TOP_BUILD)/6_eco.odb
 $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef &: $(TOP_BUILD)/eco.inputs
-	$(call top-stage,eco,6_eco,TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES))
+	$(call top-stage,eco,6_eco,TOP_ROUTE_PASSES=$(TOP_ECO_PASSES))
 
 top-final: $(TOP_BUILD)/6_final.gds
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds &: $(TOP_BUILD)/final.inputs
