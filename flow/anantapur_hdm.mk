@@ -115,8 +115,10 @@ $(eval $(call top-stamp,route,$(TOP_BUILD)/6_grt.odb $(TOP_ABSTRACT) $(TOP_TYPIC
 TOP_ECO_PASSES ?= 20
 $(eval $(call top-stamp,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) \
 	$(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ECO_PASSES)))
-$(eval $(call top-stamp,final,$(TOP_BUILD)/6_eco.odb $(wildcard $(TOP_CHANNEL_GDS)) $(TOP_ABSTRACT) \
-	$(TOP_SETTINGS) $(TOP_FLOW)/final.tcl))
+# TOP_FINAL_FROM=route takes the routed database to fill and the GDS without the ECO's hold repair
+TOP_FINAL_FROM ?= eco
+$(eval $(call top-stamp,final,$(TOP_BUILD)/6_$(TOP_FINAL_FROM).odb $(wildcard $(TOP_CHANNEL_GDS)) $(TOP_ABSTRACT) \
+	$(TOP_SETTINGS) $(TOP_FLOW)/final.tcl,from $(TOP_FINAL_FROM)))
 
 .PHONY: top-cts top-repair top-grt top-route top-eco top-final top-picture
 
@@ -145,7 +147,7 @@ $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef &: $(TOP_BUILD)/eco.inputs
 
 top-final: $(TOP_BUILD)/6_final.gds
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds &: $(TOP_BUILD)/final.inputs
-	$(call top-stage,final,6_final)
+	$(call top-stage,final,6_final,TOP_FINAL_FROM=$(TOP_FINAL_FROM))
 
 # layout pictures and global-route usage map
 # Both are drawn in batch by a short script, with a time limit: the cells and macros of any stage's database

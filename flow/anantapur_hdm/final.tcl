@@ -1,4 +1,4 @@
-read_db $::env(TOP_BUILD_DIR)/6_eco.odb
+read_db $::env(TOP_BUILD_DIR)/6_$::env(TOP_FINAL_FROM).odb
 set build $::env(TOP_BUILD_DIR)
 
 # fill
