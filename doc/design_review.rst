@@ -194,7 +194,11 @@ check marked not run yet has no result.
        so the row is open. The global-route map of run T5 (record T5) shows
        7,777 of its 9,269 overflow horizontally over the two macros beside the
        bus register region. With less of each layer held back, 239 remain,
-       in one column of tiles at the region's east edge, so the row is open.
+       in one column of tiles at the region's east edge. The global route of
+       run T14 after its tree overflows by 80 by area (374 in the router's
+       total), 73 of it over the write buffer in two columns of tiles at the gap
+       between the second and third macro pairs, with its map in the record
+       "T14: top routed from the band floorplan", so the row is open.
    * - S1
      - The mover could send one partition a line every cycle, while staging
        takes two cycles a line, so the third line in a row found the two-line

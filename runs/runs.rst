@@ -185,6 +185,17 @@ the stage was not reached.
      - \-
      - 14,876 um2 of cells placed; request-buffer band at 37.2%
 
+   * - T14
+     - anantapur_hdm
+     - tree, global route, detailed route (passes 0 to 8), fill and GDS without the
+       hold ECO
+     - -317.3 (core_clk, extracted), -194.0 (cfg_clk)
+     - -475,726 (core_clk)
+     - -100.4 at SS, -78.8 at FF (not repaired)
+     - 374 after 15 passes (80 by area, 73 over the write buffer)
+     - 3,554 after the ninth pass (T13: 320,442 after the first)
+     - 109,528 cells at 60.3% of the core, 5,006 hold buffers (3.19%)
+
    * - R9
      - hdm_channel
      - static drop on the routed layout of P2, 4.24 mV (0.67%) on VDD and 4.09 mV
@@ -219,3 +230,4 @@ Records
 - `P3: partition ECO <p3_channel_eco.rst>`_
 - `B4: request buffer with registered list flags <b4_bench.rst>`_
 - `T14: request buffer in a band centred on the spine <t14_top_place.rst>`_
+- `T14: top routed from the band floorplan <t14_top_route.rst>`_

@@ -1,0 +1,232 @@
+T14: top routed from the band floorplan
+=======================================
+
+This record takes T14 (record "T14: request buffer in a band centred on the spine") from
+its repaired tree through global and detailed routing. Global routing ran with 8 threads
+on CPUs 0 to 7 (``make top-grt``), detailed routing with 12 threads on CPUs 0 to 11
+(``make top-route``).
+
+Global route
+------------
+
+The stage took 26 minutes (T13: about 100), 14 of them in the router's 15 passes. Its
+electrical repair found 201 slew misses and fixed them with 65 buffers and 72 resized
+cells in a few minutes, where T13's took about 55. Overflow is counted by area
+(``6_grt_overflow.rpt``):
+
+.. code-block:: text
+
+   area               direction     tiles  overflow  no_capacity
+   over_partitions    horizontal        1         1            1
+   write_buffer       horizontal       59        70            0
+   write_buffer       vertical          2         3            0
+   spine              horizontal        5         5            0
+   spine              vertical          1         1            0
+
+The total is 80 by area (374 in the router's total, 287 of it on M4), under the stage's
+limit of 500 (T13: 139 and 383). The request buffer's band has none. What is left lies
+in two columns of tiles in the strips above and below the write buffer, at the gap
+between its second and third macro pairs, where the bus register's nets cross:
+
+.. image:: anantapur_hdm_t14_grt_overflow.png
+
+Wire length is 2,258,366 um over 112,921 nets.
+
+Timing on global-route parasitics
+---------------------------------
+
+From ``6_grt_timing.rpt``, func mode with scan_en held at 0:
+
+.. list-table:: After global routing and electrical repair
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - core_clk setup WNS
+     - -264.4 ps (6,255 endpoints)
+     - +44.7 ps
+     - +113.3 ps
+   * - core_clk hold WNS
+     - -123.3 ps (569 endpoints)
+     - -107.3 ps (804)
+     - -102.0 ps (1,714)
+   * - cfg_clk setup / hold WNS
+     - -99.8 ps / +2.1 ps
+     - +161.1 ps / -3.6 ps
+     - +304.5 ps / -10.2 ps
+   * - ch_clk setup / hold WNS
+     - +229.6 ps / +0.6 ps
+     - +276.3 ps / +40.4 ps
+     - +298.2 ps / +61.6 ps
+
+Hold buffers are 5,006 (3.19%), all from the tree stage.
+
+The hold misses were sorted by endpoint in a probe session on the same database
+(3 threads, CPUs 12 to 14). At FF, 556 of the 1,714 are data inputs of the link
+receiver (``u_flit_rx``), 307 its scan inputs, 349 scan inputs in the request buffer and
+363 in the write buffer. The worst, ``lnk_flit_hdr[7]`` into ``u_flit_rx/port_hdr_q[7]``,
+is captured by a register behind the link receiver's port clock gate at 785.9 ps at SS,
+while the port budget's reference register (``u_req_buffer/entry_request[1129]``) is
+clocked at 611.1 ps. The gate's subtree ends in a leaf buffer that adds 109.9 ps
+(``clkbuf_leaf_18_u_flit_rx/port_clk``), and its driver carries 14 loads on 77 fF.
+
+``repair_timing -hold`` on these parasitics, at all three corners as the ECO stage runs
+it, took 18 minutes in the probe, added 1,438 buffers (4.07% in all) and left -47.6 ps
+on 3.3 ns of TNS (RSZ-0066). The path above keeps -47.6 ps of hold at FF with only
++27.9 ps of setup at SS, so a delay cell on it would break setup; the cause is the
+link receiver's late port clock, which belongs to the tree stage.
+
+Detailed route
+--------------
+
+The first attempt had the stage's 40 passes and was stopped after its eleventh, because
+its passes had grown longer again (9.2 minutes for the eleventh) with 2,608 violations
+left, and 40 passes would have run for about three more hours. The stage then ran
+again from the same global route with ``TOP_ROUTE_PASSES=8`` (passes 0 to 8) at the
+same thread count, which repeated the first run's counts pass for pass:
+
+.. list-table:: Violations after each pass, 12 threads
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Violations
+     - 111,472
+     - 44,624
+     - 42,871
+     - 9,592
+     - 5,963
+     - 4,924
+     - 4,346
+     - 4,028
+     - 3,554
+     - 3,102
+     - 2,608
+   * - Minutes
+     - 17
+     - 18
+     - 12.7
+     - 10.9
+     - 8.2
+     - 6.5
+     - 5.5
+     - 5.5
+     - 6.1
+     - 6.8
+     - 9.2
+
+Passes 9 and 10 are from the stopped attempt. T13's first pass left 320,442. The stage
+took 98 minutes and left 3,554 violations (``6_route_drc.rpt``), spread over M2 to M6:
+
+.. code-block:: text
+
+   Viol/Layer      M1   M2   V2   M3   V3   M4   V4   M5   V5   M6   V6   M7
+   CutSpcTbl        0    0    0    0  139    0   87    0   39    0   14    0
+   EOL              0   78    0   92    0   73    0   39    0   16    0    3
+   Metal Spacing    7   70    0  130    0   60    0   33    0   18    0    3
+   Short            0  370   32  251    7  283    9   99    4  179    2    7
+   eolKeepOut       0  297    0  290    0  464    0  216    0  126    0   12
+
+Wire length is 2,024,670 um. The block has 109,528 cells at 60.3% of the core, 12.5% of
+them SLVT.
+
+Timing on extracted parasitics
+------------------------------
+
+From ``6_route_timing.rpt`` and ``6_route_clocks.rpt``, func mode with scan_en held at
+0, before any hold repair on the routed layout:
+
+.. list-table:: After detailed routing, extracted
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - core_clk setup WNS
+     - -317.3 ps (7,081 endpoints, -475.7 ns)
+     - +3.2 ps
+     - +77.0 ps
+   * - core_clk hold WNS
+     - -100.4 ps (523)
+     - -81.1 ps (746)
+     - -78.8 ps (1,559)
+   * - cfg_clk setup WNS
+     - -194.0 ps (4)
+     - +87.7 ps
+     - +243.6 ps
+   * - ch_clk setup / hold WNS
+     - +218.9 ps / -1.7 ps
+     - +276.9 ps / +38.9 ps
+     - +298.7 ps / +60.5 ps
+   * - core_clk mean arrival at the top's flops
+     - 718.0 ps
+     - 526.4 ps
+     - 422.0 ps
+   * - core_clk skew, top's flops / both levels
+     - 158.1 ps / 219.4 ps
+     - 131.3 ps / 194.2 ps
+     - 124.7 ps / 179.6 ps
+
+The worst setup path is still the decoder's ``dec_hit[3]`` into the row clock-gate
+enables of the request buffer (1,804.5 ps at the enable of ``g_row[46]``). The clock
+mux at the root (``u_core_clock_mux/clock_select``, an AO22x2) drives its 26.9 fF with a
+252.6 ps slew and adds 111.1 ps. cfg_clk misses where the configuration port reads
+partition 3's status, whose flops are clocked 129.3 ps after the top's mean. The reader
+of the SPEF warned of 288 lines naming nets of cloned clock gates
+(``clone_1_u_req_buffer/g_dispatch[6]...``) that it did not find, so those nets are
+timed without their wires here.
+
+Where the violations are
+------------------------
+
+The 3,554 markers of ``6_route_drc.rpt`` counted by where their centre lies (macro
+outlines from the stage's own list, strips being the heights of the spine above and
+below the macros):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Markers
+     - Most common
+   * - Strips at the write buffer's west end (x 155 to 172 um)
+     - 1,518
+     - end-of-line keep-out 636, shorts 457
+   * - The bus register's gap between the second and third macro pairs, strips
+     - 1,054
+     - end-of-line keep-out 395, shorts 391
+   * - The same gap between the macros
+     - 178
+     -
+   * - Over and between the macros, and their strips further east
+     - 500
+     -
+   * - Spine west region below the strips' heights
+     - 171
+     -
+   * - Request buffer's band
+     - 133
+     -
+
+The map counts them by 10 um tile. They lie where the global route overflowed: at the
+two mouths of the strips above and below the write buffer, where the spine's west
+region and the bus register feed the macros' rows, and no longer in the request buffer.
+
+.. image:: anantapur_hdm_t14_route_markers.png
+
+The routed block's cells (``6_route.odb``):
+
+.. image:: anantapur_hdm_t14_routed.png

@@ -27,8 +27,11 @@ markers inside the request buffer's fence, a column 60.3 um wide over the die's 
 Run T14 places the request buffer in a wider band centred on the spine instead, with the
 partition's ECO and the request buffer's registered list flags (record B4); it places
 within 1.2 ps of the core_clk period (T13: 180.8 ps) and misses setup by 243.1 ps after
-its tree (T13: 572.2 ps), 245.5 ps after electrical repair; its routing and sign-off
-have not run yet (record T14).
+its tree (T13: 572.2 ps). Its global route overflows by 80 by area (374 in the router's
+total), over the write buffer, and nine detailed routing passes leave 3,554 violations
+(T13: 320,442 after one), at the mouths of the strips above and below the write buffer.
+T14 was filled and streamed to GDS without the hold ECO, which has not run on it
+(record "T14: top routed from the band floorplan").
 
 ## Targets and results
 
@@ -42,14 +45,14 @@ have not run yet (record T14).
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | B3 |
 | Partition setup, placed, slow corner | within about 5% of the period | +301.5 ps ch_clk, +372.7 ps core_clk | P1 |
 | Top setup, placed, slow corner | within about 5% of the period | -49.0 ps core_clk, -5.3 ps write-buffer macro pins, with scan (T3); -25.8 ps with the write buffer fenced (T10); -173.9 ps with the request buffer fenced (T11); -180.8 ps with 16 um strips (T13); -1.2 ps with the request buffer in a band and registered list flags (T14) | T3, T10, T11, T13, T14 |
-| Top global route | no overflow | 139 after the tree and 15 passes (router total 383), 28 of it over the write buffer (T13); 1,261 at placement, 1,222 over the macros (T11); 22,429 after the tree with the write buffer fenced (T10) | T13, T11, T10 |
+| Top global route | no overflow | 80 by area after the tree (router total 374), 73 of it over the write buffer (T14); 139 after the tree and 15 passes (router total 383), 28 of it over the write buffer (T13); 1,261 at placement, 1,222 over the macros (T11); 22,429 after the tree with the write buffer fenced (T10) | T14, T13, T11, T10 |
 | Partition size | 22,000 cells planned | 12,023 after synthesis | P1 |
 | Top size | at most 57,000 cells (1.5 times the planned 38,000) | 80,358 without buffers and ties (91,547 in all) | T3, A1 |
 | Partition utilization at the floorplan | 53% | 53.9% | P1 |
 | Top channels between partitions | at most 12 um | 11.61 um | O2 |
-| Setup and hold in both modes at SS and FF, hold at TT | met | partition after its ECO: setup +58.6 ps at SS, hold +5.0 ps at FF in both modes, +11.2 ps at TT, +19.9 ps at SS (P3 sign-off); before it func hold -7.9 ps at FF, shift hold -169.8 ps at SS (P2); top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6); top sign-off on the unfinished route: setup -599.9 ps at SS, func hold -192.8 ps at FF, shift hold -566.3 ps at SS (T7a); top after its tree and repair: setup -327.9 ps at SS, hold -16.1 ps at FF (T10); -457.9 ps at SS and -28.0 ps at FF (T13) | P3, P2, T5, T6, T7a, T10, T13 |
+| Setup and hold in both modes at SS and FF, hold at TT | met | partition after its ECO: setup +58.6 ps at SS, hold +5.0 ps at FF in both modes, +11.2 ps at TT, +19.9 ps at SS (P3 sign-off); before it func hold -7.9 ps at FF, shift hold -169.8 ps at SS (P2); top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6); top sign-off on the unfinished route: setup -599.9 ps at SS, func hold -192.8 ps at FF, shift hold -566.3 ps at SS (T7a); top after its tree and repair: setup -327.9 ps at SS, hold -16.1 ps at FF (T10); -457.9 ps at SS and -28.0 ps at FF (T13); top routed, extracted, before its hold ECO: setup -317.3 ps at SS, hold -100.4 ps at SS and -78.8 ps at FF (T14) | P3, P2, T5, T6, T7a, T10, T13, T14 |
 | Hold buffers | under 8% a partition, 10% at the top | 8.12% in the partition after its ECO (7.73% before it); 4.66% in the top after its clock tree (T13), 3.60% in T10, shift paths included | P3, P2, T13, T10 |
-| core_clk tree | 600 ps insertion, 100 ps skew | 680.1 ps mean over the top's flops, 145.0 ps skew over both levels at SS (top after its clock tree, estimated wires); 745.1 ps and 186.2 ps in T10 | T13, T10 |
+| core_clk tree | 600 ps insertion, 100 ps skew | 718.0 ps mean over the top's flops, 158.1 ps skew over them and 219.4 ps over both levels at SS (routed top, extracted, T14); 680.1 ps mean over the top's flops, 145.0 ps skew over both levels at SS (top after its clock tree, estimated wires); 745.1 ps and 186.2 ps in T10 | T14, T13, T10 |
 | ch_clk trees | 350 ps insertion, 80 ps skew | 378.0 ps, 96.5 ps in the routed partition at SS | P2 |
 | SLVT share | at most 28% of cells a level | 12.1% routed partition, 13.6% routed top | O2, T7a |
 | Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% in its sign-off run (fed over its M6 pins), 0.67% fed only at the top's M7 crossings; top not measured | P2 sign-off, R9 |
