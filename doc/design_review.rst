@@ -140,10 +140,11 @@ check marked not run yet has no result.
      - Static drop of the routed partition (``make ir-routed-hdm_channel``,
        run R9), fed where the top's M7 straps cross its M6 supply pins:
        4.24 mV (0.67%) on VDD and 4.09 mV (0.65%) on VSS at the worst strap
-       position, against 0.5%, so the row is open. Not run yet: the early drop
-       analysis of the placed top (``make top-ir-early``), the routed drop of
-       the top (``make ir-routed-anantapur_hdm``) and the sign-off IR check
-       at the top. The partition's whole sign-off run after P2 passed its IR
+       position, against 0.5%, so the row is open. The routed drop of the
+       top (``make ir-routed-anantapur_hdm``, run T14, before its hold ECO) is
+       18.6 mV (2.95%) on VDD and 22.1 mV (3.51%) on VSS against 2.0%, worst
+       in the link receiver. Not run yet: the early drop analysis of the placed
+       top (``make top-ir-early``). The partition's whole sign-off run after P2 passed its IR
        check with 0.299% on VDD and 0.283% on VSS, fed over all 42 pin
        shapes of each net on M6, which is kinder than the crossings above.
    * - R10

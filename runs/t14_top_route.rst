@@ -230,3 +230,20 @@ region and the bus register feed the macros' rows, and no longer in the request 
 The routed block's cells (``6_route.odb``):
 
 .. image:: anantapur_hdm_t14_routed.png
+
+Routed drop
+-----------
+
+``make ir-routed-anantapur_hdm TOP_FINAL_FROM=route`` (2 threads, CPUs 12 and 13, about
+ten minutes) read ``6_final.odb`` with ``6_route.spef``, the partitions' power from the
+partition's own routed report and the bump feed points of the power grid stage:
+
+.. code-block:: text
+
+   power: cells 56.62 mW (109515 cells), hdm_channel 185.84 mW (8), fakeram_256x128 40.00 mW (8)
+   VDD, bumps, 791 sources: worst 18.590 mV (2.951%) at u_flit_rx/_11520_, worst at a partition 6.891 mV (1.094%)
+   VSS, bumps, 784 sources: worst 22.136 mV (3.514%) at u_flit_rx/_11520_, worst at a partition 7.500 mV (1.190%)
+   IR-ROUTED anantapur_hdm FAIL
+
+The top misses its 2.0% share on both rails, worst in the link receiver. Where the drop
+builds up (straps, vias or rails) has not been traced.

@@ -55,7 +55,7 @@ T14 was filled and streamed to GDS without the hold ECO, which has not run on it
 | core_clk tree | 600 ps insertion, 100 ps skew | 718.0 ps mean over the top's flops, 158.1 ps skew over them and 219.4 ps over both levels at SS (routed top, extracted, T14); 680.1 ps mean over the top's flops, 145.0 ps skew over both levels at SS (top after its clock tree, estimated wires); 745.1 ps and 186.2 ps in T10 | T14, T13, T10 |
 | ch_clk trees | 350 ps insertion, 80 ps skew | 378.0 ps, 96.5 ps in the routed partition at SS | P2 |
 | SLVT share | at most 28% of cells a level | 12.1% routed partition, 13.6% routed top | O2, T7a |
-| Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% in its sign-off run (fed over its M6 pins), 0.67% fed only at the top's M7 crossings; top not measured | P2 sign-off, R9 |
+| Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% in its sign-off run (fed over its M6 pins), 0.67% fed only at the top's M7 crossings; top, routed before its hold ECO: 2.95% on VDD and 3.51% on VSS (own routed analysis) | P2 sign-off, R9, T14 |
 
 Runs and their records are in `runs/`, with the table of runs in "Runs". The
 documents in `doc/` are the "Anantapur-HDM specification" (with its floorplan and
