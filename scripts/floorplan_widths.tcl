@@ -34,9 +34,13 @@ if {$count != 8 || [dict size $rows] != 2} {
 }
 
 # spine from the fences of the bus and dispatch registers, which span its height
+# The request buffer's band reaches beyond the spine, so only these two fences count.
 set spine_y0 ""
 set spine_y1 ""
 foreach region [$block getRegions] {
+  if {[$region getName] ni {bus_register dispatch_register}} {
+    continue
+  }
   foreach box [$region getBoundaries] {
     lappend spine_y0 [$box yMin]
     lappend spine_y1 [$box yMax]
