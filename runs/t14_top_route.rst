@@ -247,3 +247,40 @@ partition's own routed report and the bump feed points of the power grid stage:
 
 The top misses its 2.0% share on both rails, worst in the link receiver. Where the drop
 builds up (straps, vias or rails) has not been traced.
+
+Own checks
+----------
+
+Each ran on ``6_final.odb`` of this run, with ``6_route.spef`` named where a check
+reads parasitics (``SPEF=`` or ``TOP_SPEF=``), one CPU each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Four-state reset (``make four-state``)
+     - pass, 2,780 samples, no control output unknown after reset
+   * - SLVT share (``make slvt-share``)
+     - pass, 12.5% of 109,528 cells against 28%
+   * - Floorplan widths (``make floorplan-widths``)
+     - pass, channels 11.61 um against 12 um, partition utilization 53.89%; it first
+       failed with "no spine", because it took the spine from every fence and the
+       request buffer's band reaches beyond it, and now takes it from the bus and
+       dispatch register fences
+   * - Flat timing (``make flat-timing``)
+     - fail: core_clk skew 222.2 ps over both levels at SS (158.1 ps over the top's
+       flops, 160.8 ps over the partitions'), insertion 738.2 ps against 600 ps,
+       ch_clk skew 96.5 ps at SS and 85.2 ps at FF against 80 ps; setup -317.3 ps
+       (core_clk) and -209.7 ps (cfg_clk) at SS, hold -80.5 ps (core_clk) and
+       -7.2 ps (cfg_clk) at FF
+   * - Scan shift (``make scan-shift``)
+     - pass, 19 chains, 20,257 shifts through the routed netlist (57 minutes)
+   * - Hold record (``make hold-record``, one session a mode and corner)
+     - fail: func hold at the controller inputs ``mcN_ready`` -191.3 ps at SS, -153.9
+       ps at TT, -132.3 ps at FF (ch_clk); core_clk -87.1 ps at SS on 505 endpoints,
+       -66.4 ps at FF on 1,396; cfg_clk to core_clk -29.1 ps at FF; shift -268.9 ps at
+       SS on 829 endpoints (``u_hdm_decode/adjust_q``), -189.7 ps at FF; hold buffers
+       3.19% against 10%
+
+The hold misses are those that the ECO stage is for; it has not run on T14.
