@@ -84,7 +84,8 @@ slvt-share:
 # the top's supply feed points in its sign-off configuration, from the power grid stage's bump list
 .PHONY: power-sources
 power-sources: $(TOP_BUILD)/3_pdn.odb
-	python3 scripts/power_sources.py $(TOP_BUILD)/3_pdn_sources.tsv signoff/anantapur_hdm.toml
+	STRAPS_ODB=$< STRAPS_TSV=$(TOP_BUILD)/3_pdn_straps.tsv openroad -exit -no_splash -threads 1 scripts/power_straps.tcl
+	python3 scripts/power_sources.py $(TOP_BUILD)/3_pdn_sources.tsv $(TOP_BUILD)/3_pdn_straps.tsv signoff/anantapur_hdm.toml
 
 floorplan-widths:
 	taskset -c $(OWN_CHECK_CPU) scripts/floorplan_widths.sh $(or $(LEVEL),anantapur_hdm)

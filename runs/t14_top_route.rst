@@ -284,3 +284,46 @@ reads parasitics (``SPEF=`` or ``TOP_SPEF=``), one CPU each:
        3.19% against 10%
 
 The hold misses are those that the ECO stage is for; it has not run on T14.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/anantapur_hdm.toml --record -j 10``, signoff 1.6d,
+CPUs 0 to 13, ``build/signoff_runs/anantapur_hdm_t14``) read ``6_final.odb`` and its GDS
+from this route, before any hold ECO. Figures from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, structure, design, bench, equiv, placement, coverage, gatesim, grid,
+       rtl, mutants, crossings, macros, power, corners, parasitics
+     - pass
+   * - size
+     - open, 81,733 cells against 57,000
+   * - drc
+     - open, 3 of 17 items pass; 258 markers in 12 rule classes, at the mouths of the
+       write buffer's strips (x about 168 and 271 um) and in the request buffer's band
+       (x about 25 um), against 277,064 in T7a
+   * - lvs
+     - open, 174 shorts between nets (T7a: 2,162)
+   * - slack
+     - open, setup -317.3 ps at SS on 7,064 of 34,793 endpoints; func hold -194.5 ps at
+       SS (``mc1_ready``), -132.3 ps at FF on 1,573 endpoints; shift hold -268.9 ps at
+       SS; shift output hold -199.0 ps at SS; output setup -187.8 ps (``scan_out[6]``)
+   * - electrical
+     - fail, slew 1,087 pins over at SS, worst 1.668 ns at the core_clk mux's scan
+       clock input, and the pending row of capacitance, under which nothing fails now
+       and which was removed
+   * - ir
+     - error: the feed points of the configuration lay on the M9 straps' edges and,
+       for the bumps' end rows, past the straps' ends (``['M9', 7.296, 1.25] lies on no
+       wire of VDD``)
+
+``make power-sources`` now reads the straps from the power grid stage's database and
+puts each point on its strap's centre line, dropping the 90 points beyond the straps'
+ends (743 VDD and 742 VSS points remain). With those points, an ir-only run on this
+layout (``build/signoff_runs/anantapur_hdm_t14_ir``, 15 minutes) passes: 1.614% (11.3 mV
+at ``u_chan1``) on VDD and 1.759% (12.3 mV at ``u_chan4``) on VSS against 2%. The own
+routed analysis above still reads the power grid stage's points as written.

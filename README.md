@@ -14,9 +14,10 @@ protected write data. It is built in ASAP7 for a 1.0 GHz core clock at SS, 0.63 
 The design is **not signed off**. Both levels are synthesised and placed at full size,
 and the RTL is frozen. The partition is routed to GDS (record P2), its hold is repaired
 on the routed layout by an ECO stage (record P3), and its whole sign-off run is open only
-on clock and signal slew. The top has had one whole sign-off run in both modes (T7a), on a layout
-whose detailed routing was stopped after three passes at 137,378 violations (T6), so it
-fails routing, DRC, LVS and timing; its misses stand in `signoff/pending`. On the
+on clock and signal slew. The top's latest whole sign-off run in both modes is on T14,
+routed with 3,554 router violations left and without its hold ECO, so it fails DRC
+(259 markers), LVS (174 shorts), electrical slew and timing; its misses stand in
+`signoff/pending` (record "T14: top routed from the band floorplan"). On the
 wider die (T7) the top places and legalizes, but its global route overflowed: by 22,429
 with the write buffer's logic fenced west of its macros (T10), and by 1,261 over the
 macros with the request buffer fenced west of the partitions instead (T11, record T10).
@@ -55,7 +56,7 @@ T14 was filled and streamed to GDS without the hold ECO, which has not run on it
 | core_clk tree | 600 ps insertion, 100 ps skew | 718.0 ps mean over the top's flops, 158.1 ps skew over them and 219.4 ps over both levels at SS (routed top, extracted, T14); 680.1 ps mean over the top's flops, 145.0 ps skew over both levels at SS (top after its clock tree, estimated wires); 745.1 ps and 186.2 ps in T10 | T14, T13, T10 |
 | ch_clk trees | 350 ps insertion, 80 ps skew | 378.0 ps, 96.5 ps in the routed partition at SS | P2 |
 | SLVT share | at most 28% of cells a level | 12.1% routed partition, 13.6% routed top | O2, T7a |
-| Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% in its sign-off run (fed over its M6 pins), 0.67% fed only at the top's M7 crossings; top, routed before its hold ECO: 2.95% on VDD and 3.51% on VSS (own routed analysis) | P2 sign-off, R9, T14 |
+| Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% in its sign-off run (fed over its M6 pins), 0.67% fed only at the top's M7 crossings; top, routed before its hold ECO: 1.61% on VDD and 1.76% on VSS in sign-off's ir check, 2.95% and 3.51% in the own routed analysis | P2 sign-off, R9, T14 |
 
 Runs and their records are in `runs/`, with the table of runs in "Runs". The
 documents in `doc/` are the "Anantapur-HDM specification" (with its floorplan and
@@ -64,9 +65,11 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 
 ## Open items
 
-- The top's detailed routing has not finished. On the old die it stopped at 137,378
-  violations after three passes (T6, T7a). T13's global route after the tree overflows
-  by 139 (limit 500), and its detailed routing left 320,442 violations after its first
+- The top's detailed routing is not clean. T14's nine passes leave 3,554 violations,
+  most at the two mouths of the strips above and below the write buffer (its west end
+  and the bus register's gap), where its global route also overflows; the stage's 40
+  passes would take about four hours at 12 threads, since late passes grow longer
+  again. T13's detailed routing left 320,442 violations after its first
   pass, when it was stopped (record T13). On global-route parasitics T13 misses setup by 1,277.1 ps and hold by
   734.8 ps at SS, from a few routes that detour at the east edge of the request buffer's
   fence next to partition 4 (five gated clock nets among them, one with a 2,038 ps
@@ -76,8 +79,11 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   minutes, since the resizer routes the grid again for each buffer. The locked limits
   allow no signal above M7.
 - Hold at the top is repaired on the routed database by the ECO stage (`make top-eco`),
-  which has not run yet. On the unfinished route, sign-off reads func hold -192.8 ps at
-  FF and shift hold -566.3 ps at SS (T7a).
+  which has not run yet. On T14's route, sign-off reads func hold -194.5 ps at SS at
+  the controller inputs and shift hold -268.9 ps at SS. A probe of the ECO's hold repair
+  on T14's global-route parasitics took 18 minutes and left -47.6 ps, at link receiver
+  inputs whose registers sit behind a port clock gate clocked about 175 ps after the
+  port budget's reference register; a delay cell there breaks setup.
 - The top misses setup after its tree and repair by 457.9 ps at the request buffer's
   clock-gate enables (T13; 327.9 ps in T10), whose gates are clocked about 230 ps ahead
   of the registers that launch their enables, behind about 1,200 ps of enable logic at
@@ -105,12 +111,16 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 - Four mutants survive at the top and three in the partition's draw, each explained in
   record B3. The data mover's spacing of one line a partition every two core cycles has
   no check, since the bench may not reach inside the design.
-- `runs/signoff.csv` has no figures of the top, the hand-off views of the top and
-  `make signoff` have not run end to end, and the top's routed drop analysis has not
-  run. Flat timing on the unfinished route (T7a) fails: core_clk skew 327.3 ps over
-  both levels at SS, and about -330 ps of setup at each partition's skid clock gate,
-  from the controller inputs' hold buffers of that run. The scan shift simulation passes on the routed
-  T7a netlist, and the four-state reset check on the top's netlist (T7a).
+- The hand-off views of the top and `make signoff` have not run end to end. On T14's
+  routed top, flat timing fails on core_clk skew (222.2 ps over both levels at SS,
+  insertion 738.2 ps) and ch_clk skew (96.5 ps at SS), the hold record fails on the
+  hold misses above, and the scan shift simulation (19 chains) and the four-state reset
+  check pass.
+- The top's own routed drop analysis reads 2.95% on VDD and 3.51% on VSS at the link
+  receiver, where sign-off's ir check, with the corrected feed points, reads 1.61% and
+  1.76% at the partitions (T14). The own analysis still takes the power grid stage's
+  points as written, on the straps' edges and past their ends, and the two differ in
+  power model too; the difference has not been traced.
 
 ## RTL freeze
 
