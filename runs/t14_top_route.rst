@@ -290,7 +290,10 @@ Sign-off
 
 The whole run (``signoff run signoff/anantapur_hdm.toml --record -j 10``, signoff 1.6d,
 CPUs 0 to 13, ``build/signoff_runs/anantapur_hdm_t14``) read ``6_final.odb`` and its GDS
-from this route, before any hold ECO. Figures from its log:
+from this route, before any hold ECO. It had not finished after 105 minutes, when the
+session's time ran out: its routing check was still working through its tiles, and the
+exceptions, levels, goals and record checks had not reported, so the run gave no
+verdict and wrote nothing to ``runs/signoff.csv``. Figures from its log:
 
 .. list-table::
    :header-rows: 1
@@ -303,9 +306,11 @@ from this route, before any hold ECO. Figures from its log:
    * - size
      - open, 81,733 cells against 57,000
    * - drc
-     - open, 3 of 17 items pass; 258 markers in 12 rule classes, at the mouths of the
+     - open, 3 of 17 items pass; the log lists 258 markers in 12 of the 14 failing
+       rules (the other two are only in the report that the stopped run did not
+       write), on the 274 of 1,369 windows that the deck ran, at the mouths of the
        write buffer's strips (x about 168 and 271 um) and in the request buffer's band
-       (x about 25 um), against 277,064 in T7a
+       (x about 25 um); T7a had 277,064
    * - lvs
      - open, 174 shorts between nets (T7a: 2,162)
    * - slack
@@ -316,6 +321,12 @@ from this route, before any hold ECO. Figures from its log:
      - fail, slew 1,087 pins over at SS, worst 1.668 ns at the core_clk mux's scan
        clock input, and the pending row of capacitance, under which nothing fails now
        and which was removed
+   * - clocks
+     - open, core_clk port skew 61.3 ps at SS against 50 on 17 of 602 port registers
+       (T7a: 199.1 ps on 581); clock slew 150.0 ps at TT on 321 pins behind the write
+       buffer mover's clock gates
+   * - sdc, constrained
+     - pass
    * - ir
      - error: the feed points of the configuration lay on the M9 straps' edges and,
        for the bumps' end rows, past the straps' ends (``['M9', 7.296, 1.25] lies on no

@@ -15,8 +15,9 @@ The design is **not signed off**. Both levels are synthesised and placed at full
 and the RTL is frozen. The partition is routed to GDS (record P2), its hold is repaired
 on the routed layout by an ECO stage (record P3), and its whole sign-off run is open only
 on clock and signal slew. The top's latest whole sign-off run in both modes is on T14,
-routed with 3,554 router violations left and without its hold ECO, so it fails DRC
-(259 markers), LVS (174 shorts), electrical slew and timing; its misses stand in
+routed with 3,554 router violations left and without its hold ECO. It was stopped in its
+routing check at the session's end, with no verdict, and by then it failed DRC (14
+rules), LVS (174 shorts), electrical slew, clocks and timing; its misses stand in
 `signoff/pending` (record "T14: top routed from the band floorplan"). On the
 wider die (T7) the top places and legalizes, but its global route overflowed: by 22,429
 with the write buffer's logic fenced west of its macros (T10), and by 1,261 over the
