@@ -107,12 +107,14 @@ $(eval $(call top-stamp,repair,$(TOP_BUILD)/5_cts.odb $(TOP_ABSTRACT) $(TOP_SETT
 TOP_GRT_OVERFLOW_LIMIT ?= 500
 $(eval $(call top-stamp,grt,$(TOP_BUILD)/5_repair.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
 	$(TOP_FLOW)/grt.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,overflow_limit $(TOP_GRT_OVERFLOW_LIMIT)))
-TOP_ROUTE_PASSES ?= 40
+# The route stage's own pass count: at 12 threads the passes after the eighth take 7 to 9 minutes each and
+# gained about 12% each on T14 (runs/t14_top_route.rst), so the ECO stage's router goes on from there.
+TOP_ROUTE_PASSES ?= 8
 $(eval $(call top-stamp,route,$(TOP_BUILD)/6_grt.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
 	$(TOP_FLOW)/route.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ROUTE_PASSES)))
 # The ECO's router starts from a routed database, with only the changed nets and any violations that the route
 # stage left, so it gets fewer passes.
-TOP_ECO_PASSES ?= 20
+TOP_ECO_PASSES ?= 12
 $(eval $(call top-stamp,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) \
 	$(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ECO_PASSES)))
 # TOP_FINAL_FROM=route takes the routed database to fill and the GDS without the ECO's hold repair
