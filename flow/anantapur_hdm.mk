@@ -115,8 +115,13 @@ $(eval $(call top-stamp,route,$(TOP_BUILD)/6_grt.odb $(TOP_ABSTRACT) $(TOP_TYPIC
 # The ECO's router starts from a routed database, with only the changed nets and any violations that the route
 # stage left, so it gets fewer passes.
 TOP_ECO_PASSES ?= 12
+# The ECO's router can stop on a pin without an access point (DRT-1231); the stage then lists the pin and
+# starts again, up to TOP_ECO_ATTEMPTS times (eco_route.tcl).
+TOP_ECO_ATTEMPTS ?= 6
 $(eval $(call top-stamp,eco,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) \
-	$(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ECO_PASSES)))
+	$(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_session.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc))
+$(eval $(call top-stamp,eco_route,$(TOP_BUILD)/6_eco_placed.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) \
+	$(TOP_SETTINGS) $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_session.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,passes $(TOP_ECO_PASSES) attempts $(TOP_ECO_ATTEMPTS)))
 # TOP_FINAL_FROM=route takes the routed database to fill and the GDS without the ECO's hold repair
 TOP_FINAL_FROM ?= eco
 $(eval $(call top-stamp,final,$(TOP_BUILD)/6_$(TOP_FINAL_FROM).odb $(wildcard $(TOP_CHANNEL_GDS)) $(TOP_ABSTRACT) \
@@ -144,8 +149,33 @@ $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef &: $(TOP_BUILD)/route.inputs
 
 # hold repair on the routed database, with its nets routed again
 top-eco: $(TOP_BUILD)/6_eco.odb
-$(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef &: $(TOP_BUILD)/eco.inputs
-	$(call top-stage,eco,6_eco,TOP_ROUTE_PASSES=$(TOP_ECO_PASSES))
+$(TOP_BUILD)/6_eco_placed.odb: $(TOP_BUILD)/eco.inputs
+	@rm -f $(TOP_BUILD)/6_eco_pins.txt
+	$(call top-stage,eco,6_eco)
+# Each attempt's log is kept as 6_eco_route_N.log. The pins that stopped the router are listed in
+# 6_eco_pins.txt, which belongs to the placed database and is emptied when the ECO places again; a stop
+# for any other reason fails the stage.
+TOP_ECO_LOGS = $(TOP_BUILD)/orfs/logs/asap7/anantapur_hdm/base
+$(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef &: $(TOP_BUILD)/eco_route.inputs
+	@rm -f $(TOP_ECO_LOGS)/6_eco_route_*.log
+	@start=$$(date +%s); \
+	for attempt in $$(seq $(TOP_ECO_ATTEMPTS)); do \
+		if $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt \
+			TOP_ROUTE_PASSES=$(TOP_ECO_PASSES) TOP_ECO_PINS=$(TOP_BUILD)/6_eco_pins.txt; then \
+			echo "6_eco_route $$(( $$(date +%s) - start )) s, attempt $$attempt" >> $(TOP_BUILD)/stage_times.txt; \
+			exit 0; \
+		fi; \
+		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
+			$(TOP_ECO_LOGS)/6_eco_route_$$attempt.log); \
+		if [ -z "$$pin" ] || grep -qxF "$$pin" $(TOP_BUILD)/6_eco_pins.txt 2>/dev/null; then \
+			echo "eco route: attempt $$attempt stopped, and not on a new pin without an access point"; \
+			rm -f $(TOP_BUILD)/6_eco.odb; exit 1; \
+		fi; \
+		echo "eco route: attempt $$attempt stopped on $$pin, which is listed for the next"; \
+		echo "$$pin" >> $(TOP_BUILD)/6_eco_pins.txt; \
+	done; \
+	echo "eco route: $(TOP_ECO_ATTEMPTS) attempts stopped on pins without access points"; \
+	rm -f $(TOP_BUILD)/6_eco.odb; exit 1
 
 top-final: $(TOP_BUILD)/6_final.gds
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds &: $(TOP_BUILD)/final.inputs

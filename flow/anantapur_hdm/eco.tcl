@@ -3,25 +3,10 @@ source [file dirname [info script]]/procs.tcl
 source [file dirname [info script]]/controller_budgets.tcl
 source [file dirname [info script]]/legalization.tcl
 
-source $::env(PLATFORM_TCL)
-define_corners slow typ fast
-set typical_libs [concat $::env(TC_NLDM_LIB_FILES) $::env(RAM_LIB) $::env(CHANNEL_DIR)/hdm_channel_typ.lib]
-foreach {corner libraries} [list slow $::env(TOP_SLOW_LIBS) typ $typical_libs fast $::env(TOP_FAST_LIBS)] {
-  foreach lib $libraries {
-    read_liberty -corner $corner $lib
-  }
-}
+source [file dirname [info script]]/eco_session.tcl
 set build $::env(TOP_BUILD_DIR)
 set reports $build/reports
-read_db $build/6_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(TOP_FUNC_SDC)
-controller_budgets_at_top
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-source $::env(SET_RC_TCL)
-set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
+eco_session $build/6_route.odb
 foreach corner {slow typ fast} {
   read_spef -corner $corner $build/6_route.spef
 }
@@ -64,7 +49,13 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "eco: [llength $changed] new or resized cells"
+# New and resized cells keep a site free on each side. With T14's 1,246 hold buffers legalized against the
+# locked cells, the router stopped in its first pass with DRT-1231 (no access point) on the SE pin of a
+# scan flop whose net the ECO had not touched; its pin access had found 11 more unique instances than the
+# route stage's.
+set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] -left 1 -right 1
 legalize_cells
+set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -88,15 +79,6 @@ foreach net [dict values $nets] {
 }
 utl::report "eco: [dict size $nets] nets routed again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $::env(TOP_ROUTE_PASSES) -verbose 1
-set violations [drt::detailed_route_num_drvs]
-set count [open $reports/6_eco_violations.txt w]
-puts $count "detailed routing violations after the hold repair: $violations"
-close $count
-if {![design_is_routed]} {
-  write_db $build/6_eco_unrouted.odb
-  utl::error FLW 933 "some nets are not routed after the hold repair"
-}
-write_db $build/6_eco.odb
-
-report_routed 6_eco
+# The placed and globally routed ECO goes to its own routing stage (eco_route.tcl), which the Makefile
+# repeats when the router stops on a pin without an access point.
+write_db $build/6_eco_placed.odb
