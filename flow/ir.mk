@@ -29,7 +29,7 @@ endef
 ir-routed-hdm_channel:
 	$(call ir-routed,hdm_channel,$(CHANNEL_BUILD)/6_final.odb,$(CHANNEL_BUILD)/8_eco.spef)
 
-IR_TOP_INPUTS = IR_SOURCES=$(TOP_BUILD)/3_pdn_sources.tsv IR_PARTITION_REPORT=$(IR_OUT)/hdm_channel/ir_routed.rpt \
+IR_TOP_INPUTS = IR_SOURCES=$(CURDIR)/signoff/anantapur_hdm.toml IR_PARTITION_REPORT=$(IR_OUT)/hdm_channel/ir_routed.rpt \
 	CHANNEL_DIR=$(TOP_CHANNEL_DIR)
 ir-routed-anantapur_hdm:
 	$(call ir-routed,anantapur_hdm,$(TOP_BUILD)/6_final.odb,$(TOP_BUILD)/6_$(TOP_FINAL_FROM).spef,$(IR_TOP_INPUTS))

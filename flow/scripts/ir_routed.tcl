@@ -179,32 +179,50 @@ if {$level eq "hdm_channel" && $model eq "pins"} {
         $strap_width um), [llength $phases] M7 phases from [lindex $phases 0] to [lindex $phases end] um\
         from the west edge"
 } else {
+    # The bumps' feed points are the sign-off configuration's [power] sources, on the M9 straps' centre
+    # lines (scripts/power_sources.py), each read as a 1.6 um square.
     set points $::env(IR_SOURCES)
     if {![file exists $points]} {
         fail "missing $points"
     }
     set stream [open $points]
-    gets $stream
+    set lines [split [read $stream] \n]
+    close $stream
     set files [dict create]
     set counts [dict create]
-    while {[gets $stream line] >= 0} {
-        lassign [split $line \t] net layer x y
-        if {![dict exists $files $net]} {
+    set net ""
+    set number {-?[0-9]+(?:\.[0-9]+)?}
+    foreach line $lines {
+        if {[regexp {^sources\.(VDD|VSS) = \[$} $line -> net]} {
+            if {[dict exists $files $net]} {
+                fail "$net feed points listed twice in $points"
+            }
             dict set files $net [open $work/sources_$net.csv w]
+            dict set counts $net 0
+            continue
+        }
+        if {$net eq ""} continue
+        if {$line eq "\]"} {
+            set net ""
+            continue
+        }
+        if {![regexp "^  \\\[\"M9\", ($number), ($number)\\\],\$" $line -> x y]} {
+            fail "unparsed feed point line in $points: $line"
         }
         puts [dict get $files $net] [format "%s,%s,1.6,%s" $x $y [expr {$net eq "VDD" ? $supply : 0.0}]]
         dict incr counts $net
     }
-    close $stream
+    if {$net ne ""} {
+        fail "the $net feed point list in $points has no end"
+    }
     foreach net {VDD VSS} voltage [list $supply 0.0] {
-        if {![dict exists $files $net]} {
-            fail "no $net bump points in $points"
+        if {![dict exists $files $net] || [dict get $counts $net] == 0} {
+            fail "no $net feed points in $points"
         }
         close [dict get $files $net]
         lappend cases $net $voltage "bumps" $work/sources_$net.csv [dict get $counts $net]
     }
-    puts $report "sources: bump feed points on M9, 1.6 um squares, from $points\
-        ([clock format [file mtime $points] -format {%Y-%m-%d %H:%M} -gmt 1] UTC)"
+    puts $report "sources: bump feed points on M9, 1.6 um squares, from the \[power\] sources of $points"
 }
 
 # static drop
