@@ -196,6 +196,17 @@ the stage was not reached.
      - 3,554 after the ninth pass (T13: 320,442 after the first)
      - 109,528 cells at 60.3% of the core, 5,006 hold buffers (3.19%)
 
+   * - T14
+     - anantapur_hdm
+     - hold ECO on the routed top (1,246 hold buffers), its nets routed again (passes 0
+       to 12), fill and GDS
+     - -320.2 (core_clk, extracted), -207.5 (cfg_clk)
+     - -494,692 (core_clk)
+     - -102.2 at SS, -79.6 at FF
+     - \-
+     - 1,896 after the twelfth pass
+     - 110,774 cells at 60.4% of the core, 6,252 hold buffers (3.95%)
+
    * - R9
      - hdm_channel
      - static drop on the routed layout of P2, 4.24 mV (0.67%) on VDD and 4.09 mV
@@ -231,3 +242,4 @@ Records
 - `B4: request buffer with registered list flags <b4_bench.rst>`_
 - `T14: request buffer in a band centred on the spine <t14_top_place.rst>`_
 - `T14: top routed from the band floorplan <t14_top_route.rst>`_
+- `T14 ECO: hold repair on the routed top <t14_top_eco.rst>`_

@@ -338,3 +338,47 @@ ends (743 VDD and 742 VSS points remain). With those points, an ir-only run on t
 layout (``build/signoff_runs/anantapur_hdm_t14_ir``, 15 minutes) passes: 1.614% (11.3 mV
 at ``u_chan1``) on VDD and 1.759% (12.3 mV at ``u_chan4``) on VSS against 2%. The own
 routed analysis above still reads the power grid stage's points as written.
+
+The whole run again
+~~~~~~~~~~~~~~~~~~~
+
+A second whole run (``signoff run signoff/anantapur_hdm.toml -j 3 --record``, signoff
+1.6d, CPUs 12 to 14, ``build/signoff_runs/t14_route_rec``) read the same route-final
+layout from a copy, while the ECO ran on the other cores. It took 9,353 s (2 h 36 min),
+the routing check alone until 8,478 s, and wrote the top's 14 figures to
+``runs/signoff.csv``. Its verdict was SIGNOFF FAIL on one item only, the record's pending
+row (nothing failed under it once the record was written; the row is removed). Open:
+size, routing, drc, lvs, slack, clocks, electrical and levels; 21 checks passed, ir
+among them with the corrected feed points. Changes against the stopped run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - open, 4 of 40 items pass: no open net among 113,002, nothing outside the die
+       or above M7; 3,568 markers in 34 of the router's rules, 1,207 of them shorts
+       (M2 to M7) and 1,405 end-of-line keep-outs, at the write buffer's strip mouths
+       (x about 169 and 271 um)
+   * - drc
+     - open, 3 of 17 items pass, the same 14 rules
+   * - electrical
+     - open, slew 1,087 pins over at SS (227 at TT, 257 at FF), worst 1.668 ns at
+       ``u_core_clock_mux/clock_select/B2``
+   * - levels
+     - open: the partition's last whole run (``hdm_channel_p3``) failed and the
+       request buffer's RTL changed since it
+   * - ir
+     - pass, 1.61% on VDD and 1.76% on VSS (430 mW)
+   * - figures
+     - setup slack -0.317 ns, hold slack -0.269 ns, 72,256 timed endpoints, 93,133
+       cells after synthesis, wire length 2,024,670 um, power 430.2 mW
+
+The own routed drop analysis, now fed at the configuration's points
+(``make ir-routed-anantapur_hdm TOP_FINAL_FROM=route``, CPUs 12 and 13), reads 18.581 mV
+(2.949%) on VDD and 22.126 mV (3.512%) on VSS at ``u_flit_rx/_11520_``, against 2.951%
+and 3.514% at the power grid stage's points: the points do not explain its difference
+from sign-off's 1.61% and 1.76%. Its power model (282.5 mW, cells at an input activity
+of 0.1 and each partition at its own routed figure) is lower than sign-off's 430 mW, so
+the power does not explain it either; where it comes from has not been traced.

@@ -1,0 +1,166 @@
+T14 ECO: hold repair on the routed top
+======================================
+
+The ECO stages start from T14's routed database (``6_route.odb`` with ``6_route.spef``,
+record "T14: top routed from the band floorplan"), at 12 threads on CPUs 0 to 11.
+
+Hold repair and placement
+-------------------------
+
+``make top-eco`` (``eco.tcl``) read the route's SPEF at the three corners, with scan_en
+free so that shift paths count, and ran ``repair_timing -hold -hold_margin 0`` with the
+HB delay cells allowed:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1581 endpoints with hold violations.
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -100.380 | -35388.492 | u_flit_rx/port_crc_q[31]$_DFF_P_/D
+       final |       2 |    1246 |            0 |    +0.2% | -100.380 | -13305.928 | u_flit_rx/port_crc_q[31]$_DFF_P_/D
+   [WARNING RSZ-0066] Unable to repair all hold violations.
+
+The repair took about 25 minutes. It left the worst endpoint where it was: the link
+receiver's port registers are captured behind the late port clock gate subtree
+(record "T14: top routed from the band floorplan", hold-repair probe), and a hold
+buffer there would break setup. The 1,246 buffers were legalized with the other cells
+locked (largest move 11.4 um) and 2,466 nets lost their wires and were routed globally
+again.
+
+Pins without an access point
+----------------------------
+
+The first two attempts ran the router in the same session. Both stopped in its first
+pass, at 80% of the gcells, with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_hdm_decode/dec_chan\[11\]$_DFF_P_/SE does not have access point
+
+on a scan flop whose net (``net33047``, 65 pins) the ECO had not touched. The second
+attempt kept a free site beside each new cell, which did not change the stop. The
+router's pin access had found 765 unique instances with 747 patterns, against the route
+stage's 653 with 646; which instances lacked a pattern was not found. The flop stands
+where the route stage left it, and its SI pin is driven by a hold buffer that was
+already in the routed database (``hold37223``).
+
+The ECO was then split: ``eco.tcl`` writes ``6_eco_placed.odb`` after the incremental
+global route, and ``eco_route.tcl`` routes it. make lists the pin of each DRT-1231 stop
+in ``6_eco_pins.txt`` and starts the routing stage again (up to ``TOP_ECO_ATTEMPTS``,
+6), and the nets on the listed pins lose their wires too. The placed database of the
+second attempt was kept for this (``eco.tcl`` changed only in writing the database
+where the router used to start), so the hold repair did not run a third time, and its
+stopping pin was listed by hand. Attempt 1 of the routing stage stopped in its second
+pass on ``u_wbuf/u_mover/g_queue\[1\].g_row\[31\].held\[7\]$_DFF_P_/D``, which is also a
+scan flop whose SI pin a hold buffer of the routed database drives (``hold37227``); attempt 2 ran to the end.
+
+Detailed route
+--------------
+
+Attempt 2, 12 threads, ``TOP_ECO_PASSES=12`` (passes 0 to 12):
+
+.. list-table:: Violations after each pass
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - Violations
+     - 12,116
+     - 4,597
+     - 4,273
+     - 3,554
+     - 3,388
+     - 3,266
+     - 3,156
+     - 3,101
+     - 2,998
+     - 2,925
+     - 2,547
+     - 2,386
+     - 1,896
+   * - Minutes
+     - 5.8
+     - 5.1
+     - 1.0
+     - 7.2
+     - 6.1
+     - 6.0
+     - 5.7
+     - 5.4
+     - 5.6
+     - 7.7
+     - 11.2
+     - 12.8
+     - 43.5
+
+Pass 3 came back to the route stage's last count, and the last pass spent most of its 43.5
+minutes on one thread. The routing stage took 148 minutes with attempt 1 and its own extraction and reports
+(``stage_times.txt``), and left 1,896 violations (``6_eco_drc.rpt``):
+
+.. code-block:: text
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0     56      0     50      0     18      0     11      0
+   EOL                 35      0     46      0     59      0     20      0     11      0      3
+   Metal Spacing       32      0     72      0     33      0     15      0     11      0      3
+   Recheck             17      0     15      0      2      0      0      0      0      0      0
+   Short              182     21     95      2    142      3     41      2     96      2      4
+   eolKeepOut         142      0    152      0    308      0    114      0     72      0      9
+
+Counted by where their centre lies, 872 are at the write buffer's west mouth (x 155 to
+172 um; 1,680 after the route stage), 942 at the bus register's gap (x 255 to 275 um;
+1,667), 3 in the request buffer's band (133) and 79 elsewhere (74). The marker map, drawn
+from the report by ``flow/anantapur_hdm/picture.py markers``:
+
+.. image:: anantapur_hdm_t14_eco_markers.png
+
+Wire length is 2,027,194 um (2,024,670 after the route stage). ``make top-final`` then
+filled the ECO's database and streamed it to GDS (``final.inputs``: from eco).
+
+Timing on extracted parasitics
+------------------------------
+
+From ``6_eco_timing.rpt`` and ``6_eco_clocks.rpt`` (the stage's own extraction), func mode
+with scan_en held at 0; the route stage's figures in brackets:
+
+.. list-table:: After the ECO, extracted
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - core_clk setup WNS
+     - -320.2 ps on 7,215 (-317.3 on 7,081)
+     - -3.1 ps on 1 (+3.2)
+     - +76.9 ps (+77.0)
+   * - core_clk hold WNS
+     - -102.2 ps on 265 (-100.4 on 523)
+     - -82.5 ps on 268 (-81.1 on 746)
+     - -79.6 ps on 365 (-78.8 on 1,559)
+   * - cfg_clk setup WNS
+     - -207.5 ps on 4 (-194.0)
+     - +76.7 ps
+     - +233.5 ps
+   * - core_clk mean arrival at the top's flops, skew there
+     - 722.3 ps, 158.0 ps
+     - 528.7 ps, 131.6 ps
+     - 423.8 ps, 125.0 ps
+
+Skew over both levels is 220.7 ps at SS (partition 3 clocked 130.3 ps after the top's
+mean). The hold misses that are left are the link receiver's inputs: ``lnk_flit_crc`` and
+``lnk_flit_data`` into ``u_flit_rx/port_crc_q`` and ``beat_data``, -102.2 ps to -85.2 ps
+at SS, captured behind the late port clock. Hold buffers are 6,252 cells, 638.0 um2, 3.95%
+of the standard-cell area (limit 10% at the top). The block has 110,774 cells, 12.3% SLVT,
+at 60.4% of the core.

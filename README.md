@@ -14,11 +14,16 @@ protected write data. It is built in ASAP7 for a 1.0 GHz core clock at SS, 0.63 
 The design is **not signed off**. Both levels are synthesised and placed at full size,
 and the RTL is frozen. The partition is routed to GDS (record P2), its hold is repaired
 on the routed layout by an ECO stage (record P3), and its whole sign-off run is open only
-on clock and signal slew. The top's latest whole sign-off run in both modes is on T14,
-routed with 3,554 router violations left and without its hold ECO. It was stopped in its
-routing check at the session's end, with no verdict, and by then it failed DRC (14
-rules), LVS (174 shorts), electrical slew, clocks and timing; its misses stand in
-`signoff/pending` (record "T14: top routed from the band floorplan"). On the
+on clock and signal slew. The top's latest whole sign-off run in both modes is on T14 as
+routed, before its hold ECO: it is open on size, routing (3,568 markers), DRC (14 rules),
+LVS (174 shorts), slack, clocks, electrical slew and levels, every miss stands in
+`signoff/pending`, and its figures are in `runs/signoff.csv` (record "T14: top routed
+from the band floorplan"). Its verdict was FAIL only on the record's own pending row,
+which nothing failed under any more and which is now removed. The hold ECO then ran on
+T14 (record "T14 ECO: hold repair on the routed top"): 1,246 hold buffers, 1,896 router
+violations left after 13 passes, and the final stage now fills and streams it; sign-off
+judged it only in single checks (slack, clocks, electrical, LVS and routing), listed in
+that record. On the
 wider die (T7) the top places and legalizes, but its global route overflowed: by 22,429
 with the write buffer's logic fenced west of its macros (T10), and by 1,261 over the
 macros with the request buffer fenced west of the partitions instead (T11, record T10).
@@ -32,8 +37,8 @@ within 1.2 ps of the core_clk period (T13: 180.8 ps) and misses setup by 243.1 p
 its tree (T13: 572.2 ps). Its global route overflows by 80 by area (374 in the router's
 total), over the write buffer, and nine detailed routing passes leave 3,554 violations
 (T13: 320,442 after one), at the mouths of the strips above and below the write buffer.
-T14 was filled and streamed to GDS without the hold ECO, which has not run on it
-(record "T14: top routed from the band floorplan").
+T14 was filled and streamed to GDS first without the hold ECO and then with it (records
+"T14: top routed from the band floorplan" and "T14 ECO: hold repair on the routed top").
 
 ## Targets and results
 
