@@ -143,7 +143,10 @@ check marked not run yet has no result.
        position, against 0.5%, so the row is open. The routed drop of the
        top (``make ir-routed-anantapur_hdm``, run T14, before its hold ECO) is
        18.6 mV (2.95%) on VDD and 22.1 mV (3.51%) on VSS against 2.0%, worst
-       in the link receiver. Not run yet: the early drop analysis of the placed
+       in the link receiver, and 2.949% and 3.512% when fed at the sign-off
+       configuration's points on the straps' centre lines; sign-off's ir
+       check reads 1.61% and 1.76% on the same layout (record "T14: top
+       routed from the band floorplan"), and the gap has not been traced. Not run yet: the early drop analysis of the placed
        top (``make top-ir-early``). The partition's whole sign-off run after P2 passed its IR
        check with 0.299% on VDD and 0.283% on VSS, fed over all 42 pin
        shapes of each net on M6, which is kinder than the crossings above.

@@ -57,12 +57,12 @@ T14 was filled and streamed to GDS first without the hold ECO and then with it (
 | Top size | at most 57,000 cells (1.5 times the planned 38,000) | 80,358 without buffers and ties (91,547 in all) | T3, A1 |
 | Partition utilization at the floorplan | 53% | 53.9% | P1 |
 | Top channels between partitions | at most 12 um | 11.61 um | O2 |
-| Setup and hold in both modes at SS and FF, hold at TT | met | partition after its ECO: setup +58.6 ps at SS, hold +5.0 ps at FF in both modes, +11.2 ps at TT, +19.9 ps at SS (P3 sign-off); before it func hold -7.9 ps at FF, shift hold -169.8 ps at SS (P2); top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6); top sign-off on the unfinished route: setup -599.9 ps at SS, func hold -192.8 ps at FF, shift hold -566.3 ps at SS (T7a); top after its tree and repair: setup -327.9 ps at SS, hold -16.1 ps at FF (T10); -457.9 ps at SS and -28.0 ps at FF (T13); top routed, extracted, before its hold ECO: setup -317.3 ps at SS, hold -100.4 ps at SS and -78.8 ps at FF (T14) | P3, P2, T5, T6, T7a, T10, T13, T14 |
-| Hold buffers | under 8% a partition, 10% at the top | 8.12% in the partition after its ECO (7.73% before it); 4.66% in the top after its clock tree (T13), 3.60% in T10, shift paths included | P3, P2, T13, T10 |
-| core_clk tree | 600 ps insertion, 100 ps skew | 718.0 ps mean over the top's flops, 158.1 ps skew over them and 219.4 ps over both levels at SS (routed top, extracted, T14); 680.1 ps mean over the top's flops, 145.0 ps skew over both levels at SS (top after its clock tree, estimated wires); 745.1 ps and 186.2 ps in T10 | T14, T13, T10 |
+| Setup and hold in both modes at SS and FF, hold at TT | met | partition after its ECO: setup +58.6 ps at SS, hold +5.0 ps at FF in both modes, +11.2 ps at TT, +19.9 ps at SS (P3 sign-off); before it func hold -7.9 ps at FF, shift hold -169.8 ps at SS (P2); top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6); top sign-off on the unfinished route: setup -599.9 ps at SS, func hold -192.8 ps at FF, shift hold -566.3 ps at SS (T7a); top after its tree and repair: setup -327.9 ps at SS, hold -16.1 ps at FF (T10); -457.9 ps at SS and -28.0 ps at FF (T13); top routed, extracted, before its hold ECO: setup -317.3 ps at SS, hold -100.4 ps at SS and -78.8 ps at FF (T14); after it, sign-off: setup -320.2 ps at SS, func hold -192.2 ps at SS (controller inputs) and -131.2 ps at FF, shift hold -266.0 ps at SS (T14 ECO) | P3, P2, T5, T6, T7a, T10, T13, T14, T14 ECO |
+| Hold buffers | under 8% a partition, 10% at the top | 8.12% in the partition after its ECO (7.73% before it); 3.95% in the top after its hold ECO (T14 ECO), 4.66% after its clock tree (T13), 3.60% in T10, shift paths included | P3, P2, T14 ECO, T13, T10 |
+| core_clk tree | 600 ps insertion, 100 ps skew | 742.4 ps mean and 223.5 ps skew over both levels at SS in flat timing after the hold ECO (T14 ECO); 718.0 ps mean over the top's flops, 158.1 ps skew over them and 219.4 ps over both levels at SS (routed top, extracted, T14); 680.1 ps mean over the top's flops, 145.0 ps skew over both levels at SS (top after its clock tree, estimated wires); 745.1 ps and 186.2 ps in T10 | T14 ECO, T14, T13, T10 |
 | ch_clk trees | 350 ps insertion, 80 ps skew | 378.0 ps, 96.5 ps in the routed partition at SS | P2 |
-| SLVT share | at most 28% of cells a level | 12.1% routed partition, 13.6% routed top | O2, T7a |
-| Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% in its sign-off run (fed over its M6 pins), 0.67% fed only at the top's M7 crossings; top, routed before its hold ECO: 1.61% on VDD and 1.76% on VSS in sign-off's ir check, 2.95% and 3.51% in the own routed analysis | P2 sign-off, R9, T14 |
+| SLVT share | at most 28% of cells a level | 12.1% routed partition, 12.3% routed top after its hold ECO (13.6% in T7a) | O2, T14 ECO, T7a |
+| Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% in its sign-off run (fed over its M6 pins), 0.67% fed only at the top's M7 crossings; top, routed before its hold ECO: 1.61% on VDD and 1.76% on VSS in sign-off's ir check, 2.949% and 3.512% in the own routed analysis at the same feed points | P2 sign-off, R9, T14 |
 
 Runs and their records are in `runs/`, with the table of runs in "Runs". The
 documents in `doc/` are the "Anantapur-HDM specification" (with its floorplan and
@@ -72,10 +72,14 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 ## Open items
 
 - The top's detailed routing is not clean. T14's nine passes leave 3,554 violations,
-  most at the two mouths of the strips above and below the write buffer (its west end
-  and the bus register's gap), where its global route also overflows; the stage's 40
-  passes would take about four hours at 12 threads, since late passes grow longer
-  again. T13's detailed routing left 320,442 violations after its first
+  and the hold ECO's thirteen further passes 1,896 (sign-off's routing check: 1,863
+  markers, 561 of them shorts, no open net), most at the two mouths of the strips
+  above and below the write buffer (its west end and the bus register's gap), where its
+  global route also overflows; late passes take 10 to 45 minutes at 12 threads. The
+  ECO's router stopped twice on pins without an access point (DRT-1231) on scan flops
+  that it had not touched; the routing stage now lists such a pin, unroutes its net and
+  starts again (record "T14 ECO: hold repair on the routed top"), and why the pins lost
+  their access has not been found. T13's detailed routing left 320,442 violations after its first
   pass, when it was stopped (record T13). On global-route parasitics T13 misses setup by 1,277.1 ps and hold by
   734.8 ps at SS, from a few routes that detour at the east edge of the request buffer's
   fence next to partition 4 (five gated clock nets among them, one with a 2,038 ps
@@ -84,12 +88,15 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   thickest within about 40 um of the spine's edges. Electrical repair on global-route parasitics took about 55
   minutes, since the resizer routes the grid again for each buffer. The locked limits
   allow no signal above M7.
-- Hold at the top is repaired on the routed database by the ECO stage (`make top-eco`),
-  which has not run yet. On T14's route, sign-off reads func hold -194.5 ps at SS at
-  the controller inputs and shift hold -268.9 ps at SS. A probe of the ECO's hold repair
-  on T14's global-route parasitics took 18 minutes and left -47.6 ps, at link receiver
-  inputs whose registers sit behind a port clock gate clocked about 175 ps after the
-  port budget's reference register; a delay cell there breaks setup.
+- Hold at the top is repaired on the routed database by the ECO stage (`make top-eco`).
+  On T14 it added 1,246 hold buffers in 25 minutes and stopped at -100.4 ps on the
+  route's parasitics: after it, sign-off reads func hold -192.2 ps at SS at the
+  controller inputs (one budget for every corner) and -131.2 ps at FF on 393 endpoints
+  (1,573 before), the link receiver's inputs behind a port clock gate clocked about
+  175 ps after the port budget's reference register, where a delay cell breaks setup;
+  and shift hold -266.0 ps at SS on 554 endpoints (813 before), between configuration
+  and decoder registers on scan_clk subtrees far apart. The fixes belong to the tree
+  stage.
 - The top misses setup after its tree and repair by 457.9 ps at the request buffer's
   clock-gate enables (T13; 327.9 ps in T10), whose gates are clocked about 230 ps ahead
   of the registers that launch their enables, behind about 1,200 ps of enable logic at
@@ -117,16 +124,19 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 - Four mutants survive at the top and three in the partition's draw, each explained in
   record B3. The data mover's spacing of one line a partition every two core cycles has
   no check, since the bench may not reach inside the design.
-- The hand-off views of the top and `make signoff` have not run end to end. On T14's
-  routed top, flat timing fails on core_clk skew (222.2 ps over both levels at SS,
-  insertion 738.2 ps) and ch_clk skew (96.5 ps at SS), the hold record fails on the
-  hold misses above, and the scan shift simulation (19 chains) and the four-state reset
-  check pass.
-- The top's own routed drop analysis reads 2.95% on VDD and 3.51% on VSS at the link
-  receiver, where sign-off's ir check, with the corrected feed points, reads 1.61% and
-  1.76% at the partitions (T14). The own analysis still takes the power grid stage's
-  points as written, on the straps' edges and past their ends, and the two differ in
-  power model too; the difference has not been traced.
+- `make signoff` has not run end to end. On T14's ECO, flat timing fails on core_clk
+  skew (223.5 ps over both levels at SS, insertion 742.4 ps) and ch_clk skew (96.5 ps
+  at SS), and the hold record fails on the hold misses above (hold buffers 3.95%
+  against 10%); on T14 as routed the scan shift simulation (19 chains) and the
+  four-state reset check pass. The SPEF of the routed top names about 290 nets of
+  cloned clock gates (`clone_1_u_req_buffer/g_dispatch[2].u_dispatch_gate/icg`), whose
+  flat names hold a slash, so that every reader takes them for hierarchical names and
+  times them without their wires.
+- The top's own routed drop analysis reads 2.949% on VDD and 3.512% on VSS at the link
+  receiver, fed at the sign-off configuration's points as sign-off is, where sign-off's
+  ir check reads 1.61% and 1.76% at the partitions (T14, as routed). The feed points do
+  not explain the gap (2.951% and 3.514% at the power grid stage's points), nor does the
+  power (282.5 mW in the own model against sign-off's 430 mW); it has not been traced.
 
 ## RTL freeze
 
