@@ -164,3 +164,69 @@ mean). The hold misses that are left are the link receiver's inputs: ``lnk_flit_
 at SS, captured behind the late port clock. Hold buffers are 6,252 cells, 638.0 um2, 3.95%
 of the standard-cell area (limit 10% at the top). The block has 110,774 cells, 12.3% SLVT,
 at 60.4% of the core.
+
+Sign-off
+--------
+
+Sign-off judged the ECO's layout (``6_final.odb`` and its GDS from ``make top-final``,
+signoff 1.6d) in runs of single checks, each with its own ``--out`` under
+``build/signoff_runs``, beside the own checks; a whole run takes about two and a half
+hours at this size, and the whole run with ``--record`` is on T14 as routed (record
+"T14: top routed from the band floorplan"). The route-final figures are in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (run)
+     - Result
+   * - slack (``t14_eco_timing``, 3 cores)
+     - open, 24 of 36 items pass: setup -320.2 ps at SS on 7,199 of 34,793 endpoints
+       (-317.3 ps on 7,064), TT -3.6 ps on 1 (``lnk_flit_data[408]``), output setup
+       -192.6 ps on 27 (-187.8); func hold -192.2 ps at SS on 287 endpoints, -152.4 ps at
+       TT on 285, -131.2 ps at FF on 393 (1,573), the worst at ``mc0_ready``; shift hold
+       -266.0 ps at SS on 554 (813), -194.7 ps at TT, -167.6 ps at FF on 632 (1,728);
+       shift output hold -196.8 ps at SS on 37 of 83 (-199.0 ps)
+   * - electrical (``t14_eco_timing``)
+     - open, 7 of 13 items pass: slew 1,123 pins over at SS (1,087), 235 at TT, 256 at
+       FF, the worst 1.687 ns at ``u_core_clock_mux/clock_select/B2``
+   * - routing (``t14_eco_routing``, 4 cores, 21 minutes)
+     - open, 4 of 38 items pass: no open net among 114,248, nothing outside the die or
+       above M7; 1,863 markers in 33 rules (3,568 in 34), 561 of them shorts (1,207) and
+       797 end-of-line keep-outs (1,405); the shorts item counts 522
+   * - lvs (``t14_eco_lvs``, 2 cores, 8 minutes)
+     - open, 6 of 7 items pass: 172 shorts between nets (174), VDD and VSS among them
+
+Own checks
+----------
+
+On the ECO's layout with ``6_eco.spef``, one CPU each (CPUs 5 to 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing (``make flat-timing``, about 11 minutes)
+     - fail: core_clk skew 223.5 ps over both levels at SS (limit 100), insertion 742.4
+       ps (target 600), 158.0 ps over the top's flops; ch_clk skew 96.5 ps at SS and
+       85.2 ps at FF (limit 80); setup -320.2 ps at SS on 7,256 endpoints, cfg_clk
+       -223.3 ps; hold -81.3 ps at FF on 421 endpoints at the link receiver. The session
+       found 13 drivers without parasitics, ``s_axil`` input ports among them.
+   * - hold record (``make hold-record``, six sessions)
+     - fail: func hold at the controller inputs -192.2 ps at SS, -152.4 ps at TT,
+       -131.2 ps at FF; core_clk -93.0 ps at SS on 252 endpoints, -68.9 ps at FF on 300;
+       cfg_clk to core_clk -6.8 ps at FF on 29; shift -266.0 ps at SS on 572 endpoints,
+       -167.6 ps at FF on 625; hold buffers 6,252 (6,249 HB4xp67), 638.0 um2, 3.95%
+       against 10%. Its figures at the controller inputs and in shift equal sign-off's.
+   * - scan shift (``make scan-shift``, about 55 minutes)
+     - pass: 19 chains, 20,257 shifts, on the ECO's netlist with its hold buffers
+
+Hand-off views
+--------------
+
+``make handoff`` (2 threads, CPUs 13 and 14) wrote the top's views from the ECO's
+layout into ``build/handoff/anantapur_hdm``: GDS, LEF and the three Liberty views, each
+corner in a session of its own (325, 328 and 276 s), the netlist and the func SDC (443
+s), the shift SDC (357 s) and the SPEF of ``6_eco.spef``, in which no net needed a new
+name. The partition's views were up to date. Every session that read the SPEF warned of
+the cloned clock gates' nets that it did not find (above, and README).

@@ -124,11 +124,13 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 - Four mutants survive at the top and three in the partition's draw, each explained in
   record B3. The data mover's spacing of one line a partition every two core cycles has
   no check, since the bench may not reach inside the design.
-- `make signoff` has not run end to end. On T14's ECO, flat timing fails on core_clk
+- The top's hand-off views are written from T14's ECO (`make handoff`, record "T14 ECO:
+  hold repair on the routed top"); `make signoff` has not run end to end. On T14's ECO,
+  flat timing fails on core_clk
   skew (223.5 ps over both levels at SS, insertion 742.4 ps) and ch_clk skew (96.5 ps
   at SS), and the hold record fails on the hold misses above (hold buffers 3.95%
-  against 10%); on T14 as routed the scan shift simulation (19 chains) and the
-  four-state reset check pass. The SPEF of the routed top names about 290 nets of
+  against 10%), and the scan shift simulation passes (19 chains, 20,257 shifts); on T14
+  as routed the four-state reset check passes. The SPEF of the routed top names about 290 nets of
   cloned clock gates (`clone_1_u_req_buffer/g_dispatch[2].u_dispatch_gate/icg`), whose
   flat names hold a slash, so that every reader takes them for hierarchical names and
   times them without their wires.
