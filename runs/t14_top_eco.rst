@@ -195,6 +195,15 @@ hours at this size, and the whole run with ``--record`` is on T14 as routed (rec
        797 end-of-line keep-outs (1,405); the shorts item counts 522
    * - lvs (``t14_eco_lvs``, 2 cores, 8 minutes)
      - open, 6 of 7 items pass: 172 shorts between nets (174), VDD and VSS among them
+   * - clocks (``t14_eco_timing``, done at 4,998 s)
+     - open, 8 of 13 items pass: core_clk port skew 61.5 ps at SS on 17 of 602 port
+       registers (61.3), 57.1 ps at TT and 55.8 ps at FF on 13; clock slew 145.4 ps at TT
+       on 322 pins (150.0 on 321) behind the write buffer mover's clock gates
+   * - drc (``t14_eco_drc``, 6 cores, 50 minutes)
+     - open, 3 of 13 items pass: 10 rules fail (14), 182 markers on the 274 of 1,369
+       windows that the deck ran, 82 of them M4.S.2, all at the strips' mouths (x about
+       169 and 271 um); 242,588 markers in 18 rules that stock blocks break too are not
+       judged
 
 Own checks
 ----------
@@ -220,6 +229,11 @@ On the ECO's layout with ``6_eco.spef``, one CPU each (CPUs 5 to 7):
        against 10%. Its figures at the controller inputs and in shift equal sign-off's.
    * - scan shift (``make scan-shift``, about 55 minutes)
      - pass: 19 chains, 20,257 shifts, on the ECO's netlist with its hold buffers
+   * - SLVT share (``make slvt-share``)
+     - pass: 12.3% of 110,774 cells (limit 28%)
+
+The four-state reset check reads the synthesis netlist, which the ECO does not change;
+it passed again (2,780 samples).
 
 Hand-off views
 --------------

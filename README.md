@@ -22,7 +22,8 @@ from the band floorplan"). Its verdict was FAIL only on the record's own pending
 which nothing failed under any more and which is now removed. The hold ECO then ran on
 T14 (record "T14 ECO: hold repair on the routed top"): 1,246 hold buffers, 1,896 router
 violations left after 13 passes, and the final stage now fills and streams it; sign-off
-judged it only in single checks (slack, clocks, electrical, LVS and routing), listed in
+judged it only in single checks (slack, clocks, electrical, LVS, routing and DRC: 10
+rules, 182 markers), listed in
 that record. On the
 wider die (T7) the top places and legalizes, but its global route overflowed: by 22,429
 with the write buffer's logic fenced west of its macros (T10), and by 1,261 over the
