@@ -244,3 +244,10 @@ corner in a session of its own (325, 328 and 276 s), the netlist and the func SD
 s), the shift SDC (357 s) and the SPEF of ``6_eco.spef``, in which no net needed a new
 name. The partition's views were up to date. Every session that read the SPEF warned of
 the cloned clock gates' nets that it did not find (above, and README).
+
+The partition's whole run was repeated on P3's layout (``signoff run
+signoff/hdm_channel.toml -j 2 --record``, CPUs 13 and 14, ``hdm_channel_p3_rec``, about 32
+minutes): SIGNOFF OPEN, 25 checks pass, open on clocks and electrical (slew), its 15
+figures unchanged in ``runs/signoff.csv``. The run before it had failed only on pending
+rows under which nothing failed any more. The top's levels check, run alone on it, is
+open, because the partition's run is open rather than passed.
