@@ -188,7 +188,7 @@ hours at this size, and the whole run with ``--record`` is on T14 as routed (rec
        shift output hold -196.8 ps at SS on 37 of 83 (-199.0 ps)
    * - electrical (``t14_eco_timing``)
      - open, 7 of 13 items pass: slew 1,123 pins over at SS (1,087), 235 at TT, 256 at
-       FF, the worst 1.687 ns at ``u_core_clock_mux/clock_select/B2``
+       FF, the worst 1.687 ns at ``u_core_clock_mux/clock_select/B2`` (below)
    * - routing (``t14_eco_routing``, 4 cores, 21 minutes)
      - open, 4 of 38 items pass: no open net among 114,248, nothing outside the die or
        above M7; 1,863 markers in 33 rules (3,568 in 34), 561 of them shorts (1,207) and
@@ -198,12 +198,52 @@ hours at this size, and the whole run with ``--record`` is on T14 as routed (rec
    * - clocks (``t14_eco_timing``, done at 4,998 s)
      - open, 8 of 13 items pass: core_clk port skew 61.5 ps at SS on 17 of 602 port
        registers (61.3), 57.1 ps at TT and 55.8 ps at FF on 13; clock slew 145.4 ps at TT
-       on 322 pins (150.0 on 321) behind the write buffer mover's clock gates
+       on 322 pins (150.0 on 321), the worst ``u_wbuf/wd_valid[0]`` on the trunk net
+       ``clknet_3_6_0_core_clock_regs``; of the 331 register clock pins over 60 ps in the
+       TT table (``timing/func/TT/sta.tsv``), 245 are the request buffer's
+       ``entry_request`` registers (below)
    * - drc (``t14_eco_drc``, 6 cores, 50 minutes)
      - open, 3 of 13 items pass: 10 rules fail (14), 182 markers on the 274 of 1,369
        windows that the deck ran, 82 of them M4.S.2, all at the strips' mouths (x about
        169 and 271 um); 242,588 markers in 18 rules that stock blocks break too are not
        judged
+
+What the slew misses are
+------------------------
+
+Read from the run's reports (``timing/func/SS/max_slew.rpt``, ``timing/func/TT/sta.tsv``)
+and the final DEF:
+
+- The worst signal slew is on the clock muxes' select inputs (pin B2 of each AO22, with
+  the select inverters' inputs): the ``scan_mode`` port drives them and all eight
+  partitions' ``scan_mode`` pins on one unbuffered net from the west edge. The flow's
+  port buffering skips an input under case analysis, and the func SDC holds
+  ``scan_mode`` at 0. Earlier records and pending rows named this pin the muxes' scan
+  clock input; the scan clock enters at B1, through buffers.
+- 440 of the 1,123 pins are outputs of ``place*`` BUFx2 buffers of the broadcast bus,
+  each driving one ``wd_data`` bit to four partitions across the die (0.33 to 0.47 ns);
+  about 470 are request-buffer pins, among them 77 clock-gate scan enables and the
+  outputs of INVx1 drivers of the dispatch lines (``req_valid[7]`` from x 361 um to
+  partition 7). The repair at global route had seen them clean.
+- Clock slew: the request buffer's row clock gates each drive a few registers spread
+  over much of the band (the 16 of ``g_row[20]`` on one level-2 net lie between y 75 and
+  146 um), so the tree's last nets are long.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/anantapur_hdm.toml -j 4 --record`` on the ECO's layout (CPUs 8 to
+11, ``build/signoff_runs/t14_eco_rec``, signoff 1.6d, 8,272 s) ended **SIGNOFF OPEN**:
+21 checks pass, open are size, routing, drc, lvs, slack, clocks, electrical and levels,
+each under its pending row, and nothing fails outside them. Its figures and items equal
+the single checks above: setup -320.2 ps, hold -266.0 ps (shift, SS), 1,863 routing
+markers in 33 rules (the shorts item counts 522), 10 DRC rules on 274 of 1,369 windows,
+172 LVS shorts, clock slew 145.4 ps, port skew 61.5 ps, 1,123 slew misses. The checks
+that the single runs had not run pass: ir 1.614% VDD (at ``u_chan1``) and 1.759% VSS
+(at ``u_chan4``) against 2%, power 430.3 mW on the workload at TT, gatesim, crossings,
+grid, macros, parasitics, corners, mutants, exceptions, constrained, sdc. It wrote 14
+figures to ``runs/signoff.csv`` in place of the route-final run's (cell area 16,154 um2,
+wire length 2,027,190 um, setup -320.2 ps, hold -266.0 ps, power 430.3 mW).
 
 Own checks
 ----------

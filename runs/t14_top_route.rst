@@ -318,8 +318,10 @@ verdict and wrote nothing to ``runs/signoff.csv``. Figures from its log:
        SS (``mc1_ready``), -132.3 ps at FF on 1,573 endpoints; shift hold -268.9 ps at
        SS; shift output hold -199.0 ps at SS; output setup -187.8 ps (``scan_out[6]``)
    * - electrical
-     - fail, slew 1,087 pins over at SS, worst 1.668 ns at the core_clk mux's scan
-       clock input, and the pending row of capacitance, under which nothing fails now
+     - fail, slew 1,087 pins over at SS, worst 1.668 ns at the core_clk mux's select
+       input (B2, on the unbuffered ``scan_mode`` net; this record first named it the
+       scan clock input, record "T14 ECO: hold repair on the routed top"), and the
+       pending row of capacitance, under which nothing fails now
        and which was removed
    * - clocks
      - open, core_clk port skew 61.3 ps at SS against 50 on 17 of 602 port registers

@@ -14,17 +14,15 @@ protected write data. It is built in ASAP7 for a 1.0 GHz core clock at SS, 0.63 
 The design is **not signed off**. Both levels are synthesised and placed at full size,
 and the RTL is frozen. The partition is routed to GDS (record P2), its hold is repaired
 on the routed layout by an ECO stage (record P3), and its whole sign-off run is open only
-on clock and signal slew. The top's latest whole sign-off run in both modes is on T14 as
-routed, before its hold ECO: it is open on size, routing (3,568 markers), DRC (14 rules),
-LVS (174 shorts), slack, clocks, electrical slew and levels, every miss stands in
-`signoff/pending`, and its figures are in `runs/signoff.csv` (record "T14: top routed
-from the band floorplan"). Its verdict was FAIL only on the record's own pending row,
-which nothing failed under any more and which is now removed. The hold ECO then ran on
-T14 (record "T14 ECO: hold repair on the routed top"): 1,246 hold buffers, 1,896 router
-violations left after 13 passes, and the final stage now fills and streams it; sign-off
-judged it only in single checks (slack, clocks, electrical, LVS, routing and DRC: 10
-rules, 182 markers), listed in
-that record. On the
+on clock and signal slew. The top's latest whole sign-off run in both modes is on T14
+after its hold ECO (record "T14 ECO: hold repair on the routed top", run
+`t14_eco_rec`): **SIGNOFF OPEN**, 21 checks pass, open on size, routing (1,863
+markers, no open net), DRC (10 rules), LVS (172 shorts), slack, clocks, electrical slew
+and levels, every miss under its row in `signoff/pending`, and its figures are in
+`runs/signoff.csv`. The ECO added 1,246 hold buffers to T14 as routed and left 1,896
+router violations after 13 passes; the final stage fills and streams it. T14 as routed,
+before the ECO, had its own whole run (record "T14: top routed from the band
+floorplan"). On the
 wider die (T7) the top places and legalizes, but its global route overflowed: by 22,429
 with the write buffer's logic fenced west of its macros (T10), and by 1,261 over the
 macros with the request buffer fenced west of the partitions instead (T11, record T10).
@@ -63,7 +61,7 @@ T14 was filled and streamed to GDS first without the hold ECO and then with it (
 | core_clk tree | 600 ps insertion, 100 ps skew | 742.4 ps mean and 223.5 ps skew over both levels at SS in flat timing after the hold ECO (T14 ECO); 718.0 ps mean over the top's flops, 158.1 ps skew over them and 219.4 ps over both levels at SS (routed top, extracted, T14); 680.1 ps mean over the top's flops, 145.0 ps skew over both levels at SS (top after its clock tree, estimated wires); 745.1 ps and 186.2 ps in T10 | T14 ECO, T14, T13, T10 |
 | ch_clk trees | 350 ps insertion, 80 ps skew | 378.0 ps, 96.5 ps in the routed partition at SS | P2 |
 | SLVT share | at most 28% of cells a level | 12.1% routed partition, 12.3% routed top after its hold ECO (13.6% in T7a) | O2, T14 ECO, T7a |
-| Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% in its sign-off run (fed over its M6 pins), 0.67% fed only at the top's M7 crossings; top, routed before its hold ECO: 1.61% on VDD and 1.76% on VSS in sign-off's ir check, 2.949% and 3.512% in the own routed analysis at the same feed points | P2 sign-off, R9, T14 |
+| Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% in its sign-off run (fed over its M6 pins), 0.67% fed only at the top's M7 crossings; top after its hold ECO: 1.614% on VDD and 1.759% on VSS in sign-off's ir check (T14 ECO); routed before it: 1.61% and 1.76% in sign-off's ir check, 2.949% and 3.512% in the own routed analysis at the same feed points (T14) | P2 sign-off, R9, T14 ECO, T14 |
 
 Runs and their records are in `runs/`, with the table of runs in "Runs". The
 documents in `doc/` are the "Anantapur-HDM specification" (with its floorplan and
@@ -104,7 +102,9 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   SS spread over the request buffer's fence; sign-off of T7a missed by 599.9 ps there.
   The request buffer now keeps its list flags in registers (record B4), which brings
   the latest enable from 1,062 to 712 ps in the unit synthesized alone with ideal wires;
-  no placed run has been made with it yet. Placed setup of T13 is -180.8 ps inside the
+  T14, the first top with it, places within 1.2 ps, but misses setup by 243.1 ps after
+  its tree and by 320.2 ps after routing and its hold ECO, from the decoder's
+  `dec_hit` registers into the row clock-gate enables. Placed setup of T13 is -180.8 ps inside the
   request buffer and -142.3 ps at the link outputs, and the pop paths into the list
   counts miss by about 280 ps even with ideal wires.
 - The top's tree, repair, routing and ECO stages count the controller ports' budgets
@@ -114,9 +114,8 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   `mcN_ready` keeps two delay cells (T13). Views with their ch_clk arcs moved per
   corner would remove them, and restart the top from synthesis.
 - The sign-off configuration's fixes after T7a (related clocks, allowed port bits,
-  supply feed points) have been run only as single checks: crossings and structure
-  passed on the T7a layout. Grid and ir with the feed points have not run, since the
-  points follow the wider die and T7a has the old one.
+  supply feed points) have run in T14's two whole runs: crossings, structure, grid and
+  ir pass in both (records T14 and T14 ECO).
 - The top is 1.4 times the sign-off's size bar (80,358 cells against 57,000), mostly in
   the request buffer (records A1 and T3).
 - The partition misses clock and signal slew, and its own drop share when fed only at
