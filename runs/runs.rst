@@ -207,6 +207,17 @@ the stage was not reached.
      - 1,896 after the twelfth pass
      - 110,774 cells at 60.4% of the core, 6,252 hold buffers (3.95%)
 
+   * - T15
+     - anantapur_hdm
+     - experiment on branch ``t15``: strips of 20 um, cell-free west mouth, port buffer
+       of scan_mode, macro clock repeaters; placed and legalized, not adopted
+     - -123.9 (core_clk), -116.3 (link outputs), -142.9 (partition outputs)
+     - -64.0 ns (core_clk)
+     - not timed
+     - \-
+     - \-
+     - 15,426 um2 of cells placed, HPWL 1,982,207 um (T14: 1,654,443)
+
    * - R9
      - hdm_channel
      - static drop on the routed layout of P2, 4.24 mV (0.67%) on VDD and 4.09 mV
@@ -243,3 +254,4 @@ Records
 - `T14: request buffer in a band centred on the spine <t14_top_place.rst>`_
 - `T14: top routed from the band floorplan <t14_top_route.rst>`_
 - `T14 ECO: hold repair on the routed top <t14_top_eco.rst>`_
+- `T15: taller strips and a cell-free west mouth (not adopted) <t15_top_place.rst>`_

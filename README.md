@@ -38,6 +38,9 @@ total), over the write buffer, and nine detailed routing passes leave 3,554 viol
 (T13: 320,442 after one), at the mouths of the strips above and below the write buffer.
 T14 was filled and streamed to GDS first without the hold ECO and then with it (records
 "T14: top routed from the band floorplan" and "T14 ECO: hold repair on the routed top").
+T15, an experiment on the branch `t15` with taller strips and a cell-free mouth west of
+the write buffer, placed with 20% more wire and -123.9 ps of setup against T14's -1.2 ps,
+and was not adopted (record T15).
 
 ## Targets and results
 
@@ -78,7 +81,10 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   ECO's router stopped twice on pins without an access point (DRT-1231) on scan flops
   that it had not touched; the routing stage now lists such a pin, unroutes its net and
   starts again (record "T14 ECO: hold repair on the routed top"), and why the pins lost
-  their access has not been found. T13's detailed routing left 320,442 violations after its first
+  their access has not been found. T15 tried strips of 20 um and a cell-free mouth; its
+  second global placement diverged four times in the bus register's narrow region before
+  it was stopped at an overflow of 0.15, and it placed worse than T14 (record T15), so
+  the markers at the mouths are not yet judged against a change. T13's detailed routing left 320,442 violations after its first
   pass, when it was stopped (record T13). On global-route parasitics T13 misses setup by 1,277.1 ps and hold by
   734.8 ps at SS, from a few routes that detour at the east edge of the request buffer's
   fence next to partition 4 (five gated clock nets among them, one with a 2,038 ps
