@@ -218,6 +218,17 @@ the stage was not reached.
      - \-
      - 15,426 um2 of cells placed, HPWL 1,982,207 um (T14: 1,654,443)
 
+   * - P4
+     - hdm_channel
+     - experiment on branch ``part``: clock leaves split behind their own buffers, two
+       slew repairs with a 40% margin at global route; routed, ECO stopped
+     - +168.2 (core_clk), +136.2 (ch_clk), own session before the ECO
+     - 0
+     - -32.5 at FF before the ECO
+     - \-
+     - 0 after 37 passes; ECO stopped at about 378
+     - 17,786 cells, 8.69% hold buffers
+
    * - R9
      - hdm_channel
      - static drop on the routed layout of P2, 4.24 mV (0.67%) on VDD and 4.09 mV
@@ -255,3 +266,4 @@ Records
 - `T14: top routed from the band floorplan <t14_top_route.rst>`_
 - `T14 ECO: hold repair on the routed top <t14_top_eco.rst>`_
 - `T15: taller strips and a cell-free west mouth (not adopted) <t15_top_place.rst>`_
+- `P4: partition clock and signal slew (unfinished) <p4_channel_slew.rst>`_

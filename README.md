@@ -125,7 +125,9 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 - The top is 1.4 times the sign-off's size bar (80,358 cells against 57,000), mostly in
   the request buffer (records A1 and T3).
 - The partition misses clock and signal slew, and its own drop share when fed only at
-  the top's M7 crossings (records P2 and R9). Its hold buffers take 8.12% of its cell
+  the top's M7 crossings (records P2 and R9). On the branch `part`, P4 clears both slews
+  on the routed partition before its ECO (split clock leaves, slew repair with a margin),
+  but its hold buffers rise to 8.69% and its ECO's routing did not converge (record P4). Its hold buffers take 8.12% of its cell
   area after the ECO stage, over the 8% allowed (record P3).
 - Four mutants survive at the top and three in the partition's draw, each explained in
   record B3. The data mover's spacing of one line a partition every two core cycles has
