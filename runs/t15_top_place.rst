@@ -4,7 +4,7 @@ T15: taller strips and a cell-free west mouth (not adopted)
 T15 is an experiment on T14's floorplan, aimed at the markers that T14's routing left
 at the mouths of the strips above and below the write buffer (record "T14 ECO: hold
 repair on the routed top"). It ran in a scratch worktree of the repository on the
-branch ``t15`` (commit 21005cf) with its own build folder, 8 threads on CPUs 0 to 7, from the floorplan
+branch ``t15`` (commits 21005cf and b4192d8) with its own build folder, 8 threads on CPUs 0 to 7, from the floorplan
 (``make top-grt``), with the partition views of P3 and T14's synthesis. Its placement
 came out worse than T14's, so the flow on ``main`` stays T14's.
 
@@ -107,11 +107,34 @@ mouth, and the pass's earlier stop all changed together. After the placement, th
 ``scan_mode`` port drives a BUFx6f, and a BUFx24 repeater at the west edge drives the
 eight partitions' pins; that net's slew was not timed.
 
+Tree
+----
+
+The first tree stage stopped with EST-0104 (inconsistent parasitics state): the
+repeaters were inserted with ``insert_buffer`` right after the macro buffers had been
+made and connected in the database, before the parasitics were estimated again. They
+now go in after that estimate (commit b4192d8). The second tree stage put 1 to 3
+repeaters on the nine wires over 60 um (3 over 205 um to partition 3, 3 over 202 um to
+partition 7). On placement estimates (``5_cts_clocks.rpt``) the partitions' flops sit
+-12.2 to +13.4 ps from the top's mean at SS, where T14's tree stage had +20.5 to +57.8
+ps (and +130.3 ps for partition 3 once routed and extracted):
+
+.. code-block:: text
+
+   corner clock       mean ps   min ps   max ps  skew ps
+   slow   core_clk      641.2    589.6    734.0    144.4
+   u_chan3   core_clk slow      467.0    613.2    653.9    633.5       -7.6
+   u_chan7   core_clk slow      462.5    608.7    649.4    629.0      -12.2
+
+The stage's hold repair began at -159.5 ps (``u_hdm_decode/dec_line[81]`` scan input)
+and had not ended when the run stopped.
+
 Open
 ----
 
-- The tree, global route and routing of T15 did not run to an end in this run, so the
-  strip mouths' markers are not judged.
+- The tree stage's hold repair, global route and routing of T15 did not run to an end,
+  so neither the strip mouths' markers nor the repeaters' effect on routed clock arrival
+  is judged.
 - The bus register's region sits at the edge of the global placer's convergence in
   T14 and T15 alike; a narrow fence of 10.8 um in 256 bins does not reach the pass's
   target.
