@@ -78,6 +78,13 @@ req-buffer-lockstep:
 req-buffer-rows:
 	taskset -c $(OWN_CHECK_CPU) scripts/req_buffer_rows.sh $(TESTS)
 
+# the testbench's held-writes test, which the bench's twelve runs leave out: writes held behind stalled
+# controllers and full queues, then released; reported in build/own_checks/held_writes
+.PHONY: held-writes
+
+held-writes:
+	taskset -c $(OWN_CHECK_CPU) scripts/held_writes.sh $(SEEDS)
+
 # own checks of the layout, outside ci: hold record, SLVT share, floorplan widths and flat timing,
 # reported in build/own_checks/LEVEL. The top's checks read the partition views in TOP_CHANNEL_DIR.
 .PHONY: hold-record slvt-share floorplan-widths flat-timing

@@ -1293,6 +1293,23 @@ control logic). No port shows the cycle in which a request is written into a cha
 queue, so the latency figure is the arrival of the flit's last request credit
 plus the two stages from the dispatch register to the queue write.
 
+The bench takes at most twelve runs, so the testbench's thirteenth test,
+``test=held_writes``, runs as an own check (``make held-writes``, seeds 1 to
+3). It holds writes behind stalled controllers until the link runs out of
+request credits, releases every controller in the same cycle, keeps the
+buffer busy behind slow controllers and holds writes behind queues full of
+reads. Each partition may hold 33 lines read for the bus and not yet taken by
+its controller, 32 in staging and one write in the output slice, since a
+staging line is freed only when both halves of its write have entered the
+slice (section Credit return). The check fails on the frozen RTL. The stalled
+partitions hold 272 lines against 264 on every seed, because a staging line
+is freed once its second half is read from staging, while the write still
+waits in the issue and encode registers ahead of the slice. Data and order
+stay correct. The test also shows that the 64 request credits bound the
+lines in use: at most 64 of the 512 are taken in any phase, so a data beat
+never finds a bank without a free line, and the buffer's handling of that
+case cannot be reached from the ports.
+
 Run P2 took the partition through its clock tree, routing and GDS with no
 routing violation. It met setup at every corner and missed hold by 7.9 ps at
 FF on ch_clk in func mode and by up to 169.8 ps in shift mode. The partition's

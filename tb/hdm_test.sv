@@ -25,10 +25,31 @@ module hdm_test (
 
   bit channel_resets_seen;
 
+  // write-buffer lines in use, seen as the data credits the link has out
+  bit line_watch;
+  bit writes_only;
+  int lines_peak;
+  int line_faults;
+
   initial begin
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     channel_resets_seen = 1'b0;
+    line_watch = 1'b0;
+    writes_only = 1'b0;
+    lines_peak = 0;
+    line_faults = 0;
+  end
+
+  // the link charges a flit's headers at their beat and its data beats later, so up to three writes may lead their lines
+  always @(posedge core_clk) if (line_watch) begin
+    if (spent_data > lines_peak) lines_peak = spent_data;
+    if (writes_only && spent_data < spent_req - 3) begin
+      if (line_faults < 4)
+        fail($sformatf("%0d lines in use for %0d writes not yet dispatched: a data credit came back before its line was read",
+                       spent_data, spent_req));
+      line_faults++;
+    end
   end
 
   function automatic int decoder_reg(int index, int offset);
@@ -1398,6 +1419,116 @@ module hdm_test (
     check_counters();
   endtask
 
+  // Stalled controllers fill every partition's staging, the waiting writes then take the request buffer and
+  // their lines, and the link stops on its request credits. The lines in use are bounded by the 64 request
+  // credits plus the lines dispatched and not yet read, so the 512 lines are never all taken at once.
+  task automatic hold_writes(int packed_writes, int single_writes, output int most_held, output int stopped);
+    request group[$];
+    int served[8];
+    int held;
+    int over;
+    longint start;
+    set_ready_all(READY_LOW);
+    foreach (served[index]) served[index] = sb.served[index];
+    credit_log.delete();
+    log_credits = 1'b1;
+    for (int count = 0; count < packed_writes; count++) group.push_back(request_to(count % 8, 1'b1));
+    traffic::enqueue_requests(group);
+    // single-write flits let the link spend its last request credit
+    for (int count = 0; count < single_writes; count++) traffic::enqueue(traffic::build_flit('{request_to(rand_below(8), 1'b1)}));
+    start = cycle;
+    most_held = 0;
+    stopped = 0;
+    over = 0;
+    while (stopped < 400 && cycle - start < 4000) begin
+      @(posedge core_clk);
+      held = 0;
+      foreach (credit_log[index]) held += credit_log[index].lines;
+      foreach (served[index]) held -= sb.served[index] - served[index];
+      if (held > most_held) most_held = held;
+      // each partition stages 32 lines, and a write freed from staging waits in the output slice
+      if (held > 8 * 33) begin
+        if (over == 0) fail($sformatf("%0d lines read for the bus and not yet taken by a controller, the partitions hold at most 8 x 33", held));
+        over++;
+      end
+      if (link_queue.size() > 0 && credits_req == 0) stopped++;
+    end
+    log_credits = 1'b0;
+    if (most_held < 8 * 32) fail($sformatf("the partitions held only %0d lines against 8 x 32 staging credits", most_held));
+    if (stopped < 400) fail($sformatf("the link ran out of request credits for only %0d cycles", stopped));
+  endtask
+
+  task automatic test_held_writes();
+    request group[$];
+    int most_held;
+    int stopped;
+    int peaks[4];
+    int most;
+    int writes;
+    longint began;
+    longint start;
+    watchdog_cycles = 40000;
+    power_on();
+    default_map();
+    set_mode(3);
+    began = cycle;
+    writes = 0;
+    line_watch = 1'b1;
+    writes_only = 1'b1;
+
+    // held behind staging credits, then every controller released in the same cycle
+    lines_peak = 0;
+    hold_writes(8 * 44, 128, most_held, stopped);
+    writes += 8 * 44 + 128;
+    peaks[0] = lines_peak;
+    if (peaks[0] < 64) fail($sformatf("at most %0d lines in use behind the stalled controllers, 64 waiting writes hold 64", peaks[0]));
+    $display("stalled controllers: the partitions held %0d lines, the link stopped for %0d cycles", most_held, stopped);
+    lines_peak = 0;
+    set_ready_all(READY_ALWAYS);
+    drain(6000);
+    peaks[1] = lines_peak;
+
+    // controllers slower than the link keep the buffer full while every line is taken several times over
+    lines_peak = 0;
+    set_ready_all(READY_RANDOM, 15);
+    group.delete();
+    for (int count = 0; count < 3 * 512; count++) group.push_back(request_to(rand_below(8), 1'b1));
+    traffic::enqueue_requests(group);
+    writes += group.size();
+    drain(12000);
+    peaks[2] = lines_peak;
+    if (peaks[2] < 64) fail($sformatf("at most %0d lines in use behind slow controllers", peaks[2]));
+
+    // queues full of reads hold the writes back with their staging free, so the release sends them to the mover together
+    writes_only = 1'b0;
+    lines_peak = 0;
+    set_ready_all(READY_LOW);
+    group.delete();
+    for (int count = 0; count < 8 * 128; count++) group.push_back(request_to(count % 8, 1'b0));
+    for (int count = 0; count < 8 * 16; count++) group.push_back(request_to(count % 8, 1'b1));
+    traffic::enqueue_requests(group);
+    for (int count = 0; count < 128; count++) traffic::enqueue(traffic::build_flit('{request_to(rand_below(8), 1'b1)}));
+    writes += 8 * 16 + 128;
+    start = cycle;
+    stopped = 0;
+    while (stopped < 100 && cycle - start < 4000) begin
+      @(posedge core_clk);
+      if (link_queue.size() > 0 && credits_req == 0) stopped++;
+    end
+    if (stopped < 100) fail("the link never ran out of request credits behind the full queues");
+    set_ready_all(READY_ALWAYS);
+    drain(8000);
+    peaks[3] = lines_peak;
+    line_watch = 1'b0;
+
+    most = 0;
+    foreach (peaks[index]) if (peaks[index] > most) most = peaks[index];
+    $display("lines in use at peak: %0d held, %0d after release, %0d behind slow controllers, %0d behind full queues",
+             peaks[0], peaks[1], peaks[2], peaks[3]);
+    $display("held_writes: %0d writes in %0d cycles, at most %0d of 512 write-buffer lines in use", writes, cycle - began, most);
+    check_counters();
+  endtask
+
   // each run has its own process, so that no single coroutine holds every test
   function automatic bit selected(string name);
     string wanted;
@@ -1471,11 +1602,16 @@ module hdm_test (
     finish_run();
   end
 
+  initial if (selected("held_writes")) begin
+    test_held_writes();
+    finish_run();
+  end
+
   initial begin
     string wanted;
     if (!$value$plusargs("test=%s", wanted)) wanted = "workload";
     if (!(wanted inside {"workload", "latency", "crc_replay", "parse_full", "hazards", "resets", "reset_write", "config", "sustained", "starvation", "review",
-                      "partition_limits"})) begin
+                      "partition_limits", "held_writes"})) begin
       $display("BENCH FAIL: unknown test %s", wanted);
       $finish;
     end

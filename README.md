@@ -152,6 +152,15 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   hold share, and DRT-1231 on the route stage's own database, not the ECO's cells; its
   route stage missed clean by 2 violations, so it has no final layout (record P5). Its hold buffers take 8.12% of its cell
   area after the ECO stage, over the 8% allowed (record P3).
+- The testbench's held-writes test (`make held-writes`, outside the bench's twelve runs)
+  fails on the frozen RTL: stalled partitions hold 272 lines read for the bus and not
+  yet taken by their controllers, against the 264 that the specification allows (section
+  Credit return), because a staging line is freed when the second half of its write is
+  read rather than when it enters the output slice. Data and order stay correct. It is
+  listed in `signoff/pending`; an RTL change or a corrected specification is not yet
+  decided. The same test shows that the 64 request credits keep at most 64 of the
+  write buffer's 512 lines in use, so its handling of a bank without a free line cannot
+  be reached from the ports, and mutants there survive.
 - Four mutants survive at the top and three in the partition's draw, each explained in
   record B3. The data mover's spacing of one line a partition every two core cycles has
   no check, since the bench may not reach inside the design.
