@@ -93,7 +93,52 @@ T17 placed B6 with T16c's settings (record T16), 3 threads on CPUs 12 to 14, wit
 partition views of P3. Its second global placement converged (bus register region at
 0.099, wire length 1.51 million um before legalization, routability inflation +19.6%),
 but legalization failed (DPL-0036): 52 input port buffers at the west edge near y =
-226 um could not be placed on sites. The cause was not looked into.
+226 um could not be placed on sites.
+
+Those buffers sat at x 0.034 um, west of the first site (1.08 um), beside the link
+and configuration ports. The request buffer's fence covers the core's west edge from y
+63.7 to 300.8 um, and with B6's netlist it is 99.6 um wide (96.6 um in T16c), so the
+nearest legal site outside it lay beyond the legalizer's reach of 100 um. On the
+branch, legalization now puts a cell left west of the rows into the fence that holds
+its part of the edge (``legalization.tcl``, commit 409e4f1).
+
+T17b
+----
+
+T17b went on from T17's placement with that fix, 3 threads on CPUs 12 to 14 through
+global route, then 11 threads on CPUs 0-7 and 12-14 for detailed routing.
+
+.. list-table:: T17b against T16c, slow corner unless named (``4_place_timing.rpt``, ``5_*_timing.rpt``, ``6_grt_*``)
+   :header-rows: 1
+
+   * - Figure
+     - T16c (B5)
+     - T17b (B6)
+   * - core_clk setup WNS, placed
+     - -60.0 ps (103 endpoints)
+     - -0.1 ps (1); partition outputs -66.9 ps (6, scan outputs to the west edge)
+   * - Legalized wire length (HPWL)
+     - 1,710,544 um
+     - 1,664,289 um
+   * - core_clk after the tree, mean and skew
+     - 636.3 ps, 142.9 ps
+     - 625.1 ps, 109.3 ps
+   * - Setup WNS after the tree and repair
+     - -270.2 ps (slot data gates)
+     - -166.8 ps on 1,095 endpoints (a cloned dispatch clock gate's enable; the write
+       buffer's macro inputs from ``chan_open`` at -143.8 ps)
+   * - Global-route overflow (router total)
+     - 90 by area (315)
+     - 3, all over the write buffer
+   * - Setup WNS at global route
+     - -273.3 ps (3,752 endpoints)
+     - -242.0 ps (2,768)
+   * - Hold WNS at global route, SS and FF
+     - -213.5 ps and -224.6 ps
+     - -64.5 ps and -73.2 ps
+   * - Hold buffers after the tree
+     - 3.72%
+     - 2.83%
 
 Open
 ----
@@ -101,5 +146,6 @@ Open
 - ``make req-buffer-lockstep`` on the branch no longer builds, since its testbench
   drives ``dec_hit`` and ``dec_chan``.
 - The four-state and scan shift checks and ``make ci`` were not run on the branch.
-- A bench test that fills the write buffer is missing; it would show the survivor above
-  and the cost of the free rows held out of the map.
+- The testbench's held-writes test (``make held-writes`` on ``main``) shows that the 64
+  request credits keep at most 64 of the 512 lines in use, so no test from the ports
+  can take the buffer near full, and the survivor above stays out of the bench's reach.

@@ -278,13 +278,36 @@ the stage was not reached.
    * - T17
      - anantapur_hdm
      - branch ``b6``: B6 with T16c's settings, 3 threads; global placement converged,
-       legalization failed on 52 west-edge input buffers (DPL-0036)
+       legalization failed on 52 west-edge input buffers (DPL-0036), left west of
+       the rows beyond the legalizer's reach
      - not timed
      - \-
      - \-
      - \-
      - \-
      - wire length 1.51 million um before legalization
+
+   * - T17b
+     - anantapur_hdm
+     - branch ``b6``: T17 with those buffers put in the west fence, 3 threads through
+       global route; tree, repair and global route
+     - -0.1 placed; -166.8 after the tree and repair; -242.0 at global route
+     - -122.7 ns at global route
+     - -64.5 at SS, -73.2 at FF at global route
+     - 3 by area, all over the write buffer
+     - \-
+     - HPWL 1,664,289 um placed, 111,086 cells after the tree
+
+   * - T18
+     - anantapur_hdm
+     - main's flow from the tree on T16c's placement, 12 threads; tree identical to
+       T16c's, eight routing passes; final layout from the routed database
+     - -334.3 (slot data gates)
+     - -510.2 ns
+     - -233.4 at SS, -240.5 at FF
+     - 90 by area (T16c's global route)
+     - 7,425 after eight passes
+     - 109,887 cells, SLVT 15.6%, utilization 60.4%
 
    * - R9
      - hdm_channel
@@ -328,3 +351,4 @@ Records
 - `B6: decoder list bits, write-buffer free rows and macro reads (branch, not adopted) <b6_rtl_timing.rst>`_
 - `T16: top with the row-write change and T15's repair settings <t16_top_place.rst>`_
 - `P5: partition tree and ECO routing (unfinished) <p5_channel_route.rst>`_
+- `T18: the row-write top routed <t18_top_route.rst>`_
