@@ -50,7 +50,12 @@ pass converged and placed at -60.0 ps with 3.4% more wire than T14; T16b, withou
 placed at -65.7 ps and ended its pass on a snapshot. After their trees both miss setup by
 about 245 to 270 ps at the request buffer's slot data gates, from the decoder's channel
 registers, which B6 (branch `b6`, record B6) shortens; T16b's global route overflows by
-118 by area, T16c's by 90, none of it at the west mouth. Neither was routed.
+118 by area, T16c's by 90, none of it at the west mouth. T18 routed T16c's database
+with main's flow (record T18): eight passes leave 7,425 router violations, 5,425 of them
+inside the request buffer's fence and 1,984 at the bus register's gap, with setup at
+-334.3 ps and hold at -240.5 ps at FF, and its final layout is streamed from the routed
+database without the hold ECO. T17b (branch `b6`, record B6) places B6 at -0.1 ps, and
+its global route overflows by 3, with hold at -73.2 ps at FF against T16c's -224.6 ps.
 
 ## Targets and results
 
@@ -63,15 +68,15 @@ registers, which B6 (branch `b6`, record B6) shortens; T16b's global route overf
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | B4 |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | B3 |
 | Partition setup, placed, slow corner | within about 5% of the period | +301.5 ps ch_clk, +372.7 ps core_clk | P1 |
-| Top setup, placed, slow corner | within about 5% of the period | -49.0 ps core_clk, -5.3 ps write-buffer macro pins, with scan (T3); -25.8 ps with the write buffer fenced (T10); -173.9 ps with the request buffer fenced (T11); -180.8 ps with 16 um strips (T13); -1.2 ps with the request buffer in a band and registered list flags (T14); -60.0 ps on 103 endpoints with the row-write change, cell-free strip mouths and inflation held to 1.5 (T16c), -65.7 ps on 563 without the last two (T16b) | T3, T10, T11, T13, T14, T16 |
-| Top global route | no overflow | 90 by area after the tree (router total 315), all of it over the third pair and the bus register's gap, none at the west mouth (T16c); 118 (332) without the cell-free mouths (T16b); 80 by area after the tree (router total 374), 73 of it over the write buffer (T14); 139 after the tree and 15 passes (router total 383), 28 of it over the write buffer (T13); 1,261 at placement, 1,222 over the macros (T11); 22,429 after the tree with the write buffer fenced (T10) | T16, T14, T13, T11, T10 |
+| Top setup, placed, slow corner | within about 5% of the period | -49.0 ps core_clk, -5.3 ps write-buffer macro pins, with scan (T3); -25.8 ps with the write buffer fenced (T10); -173.9 ps with the request buffer fenced (T11); -180.8 ps with 16 um strips (T13); -1.2 ps with the request buffer in a band and registered list flags (T14); -60.0 ps on 103 endpoints with the row-write change, cell-free strip mouths and inflation held to 1.5 (T16c), -65.7 ps on 563 without the last two (T16b); -0.1 ps with B6 on its branch (T17b) | T3, T10, T11, T13, T14, T16, T17b |
+| Top global route | no overflow | 3 by area after the tree, over the write buffer, with B6 on its branch (T17b); 90 by area after the tree (router total 315), all of it over the third pair and the bus register's gap, none at the west mouth (T16c, routed as T18); 118 (332) without the cell-free mouths (T16b); 80 by area after the tree (router total 374), 73 of it over the write buffer (T14); 139 after the tree and 15 passes (router total 383), 28 of it over the write buffer (T13); 1,261 at placement, 1,222 over the macros (T11); 22,429 after the tree with the write buffer fenced (T10) | T17b, T16, T14, T13, T11, T10 |
 | Partition size | 22,000 cells planned | 12,023 after synthesis | P1 |
 | Top size | at most 57,000 cells (1.5 times the planned 38,000) | 80,358 without buffers and ties (91,547 in all) | T3, A1 |
 | Partition utilization at the floorplan | 53% | 53.9% | P1 |
 | Top channels between partitions | at most 12 um | 11.61 um | O2 |
-| Setup and hold in both modes at SS and FF, hold at TT | met | partition after its ECO: setup +58.6 ps at SS, hold +5.0 ps at FF in both modes, +11.2 ps at TT, +19.9 ps at SS (P3 sign-off); before it func hold -7.9 ps at FF, shift hold -169.8 ps at SS (P2); top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6); top sign-off on the unfinished route: setup -599.9 ps at SS, func hold -192.8 ps at FF, shift hold -566.3 ps at SS (T7a); top after its tree and repair: setup -327.9 ps at SS, hold -16.1 ps at FF (T10); -457.9 ps at SS and -28.0 ps at FF (T13); top routed, extracted, before its hold ECO: setup -317.3 ps at SS, hold -100.4 ps at SS and -78.8 ps at FF (T14); after it, sign-off: setup -320.2 ps at SS, func hold -192.2 ps at SS (controller inputs) and -131.2 ps at FF, shift hold -266.0 ps at SS (T14 ECO); top with the row-write change at global route: setup -281.7 ps at SS, hold -105.6 ps at SS and -112.9 ps at FF (T16b), setup -273.3 ps at SS and hold -224.6 ps at FF (T16c) | P3, P2, T5, T6, T7a, T10, T13, T14, T14 ECO, T16 |
+| Setup and hold in both modes at SS and FF, hold at TT | met | partition after its ECO: setup +58.6 ps at SS, hold +5.0 ps at FF in both modes, +11.2 ps at TT, +19.9 ps at SS (P3 sign-off); before it func hold -7.9 ps at FF, shift hold -169.8 ps at SS (P2); top after its tree: setup -307.6 ps at SS, hold -19.6 ps at FF (T5); top after global routing, before hold repair: setup -498.9 ps at SS, hold -177.2 ps at FF (T6); top sign-off on the unfinished route: setup -599.9 ps at SS, func hold -192.8 ps at FF, shift hold -566.3 ps at SS (T7a); top after its tree and repair: setup -327.9 ps at SS, hold -16.1 ps at FF (T10); -457.9 ps at SS and -28.0 ps at FF (T13); top routed, extracted, before its hold ECO: setup -317.3 ps at SS, hold -100.4 ps at SS and -78.8 ps at FF (T14); after it, sign-off: setup -320.2 ps at SS, func hold -192.2 ps at SS (controller inputs) and -131.2 ps at FF, shift hold -266.0 ps at SS (T14 ECO); top with the row-write change at global route: setup -281.7 ps at SS, hold -105.6 ps at SS and -112.9 ps at FF (T16b), setup -273.3 ps at SS and hold -224.6 ps at FF (T16c); routed, before any hold repair: setup -334.3 ps at SS, hold -233.4 ps at SS and -240.5 ps at FF (T18); B6 at global route on its branch: setup -242.0 ps at SS, hold -64.5 ps at SS and -73.2 ps at FF (T17b) | P3, P2, T5, T6, T7a, T10, T13, T14, T14 ECO, T16, T18, T17b |
 | Hold buffers | under 8% a partition, 10% at the top | 8.12% in the partition after its ECO (7.73% before it); 3.95% in the top after its hold ECO (T14 ECO), 4.66% after its clock tree (T13), 3.60% in T10, shift paths included | P3, P2, T14 ECO, T13, T10 |
-| core_clk tree | 600 ps insertion, 100 ps skew | 628.4 ps mean and 115.3 ps skew over both levels at SS after the tree with repeaters on the macro clock wires, estimated wires (T16b; 636.3 ps and 142.9 ps in T16c); 742.4 ps mean and 223.5 ps skew over both levels at SS in flat timing after the hold ECO (T14 ECO); 718.0 ps mean over the top's flops, 158.1 ps skew over them and 219.4 ps over both levels at SS (routed top, extracted, T14); 680.1 ps mean over the top's flops, 145.0 ps skew over both levels at SS (top after its clock tree, estimated wires); 745.1 ps and 186.2 ps in T10 | T16, T14 ECO, T14, T13, T10 |
+| core_clk tree | 600 ps insertion, 100 ps skew | 709.8 ps mean and 295.2 ps skew over both levels at SS on the routed top, the slot unpacker's data registers latest (T18); 625.1 ps and 109.3 ps after the tree with B6 (T17b); 628.4 ps mean and 115.3 ps skew over both levels at SS after the tree with repeaters on the macro clock wires, estimated wires (T16b; 636.3 ps and 142.9 ps in T16c); 742.4 ps mean and 223.5 ps skew over both levels at SS in flat timing after the hold ECO (T14 ECO); 718.0 ps mean over the top's flops, 158.1 ps skew over them and 219.4 ps over both levels at SS (routed top, extracted, T14); 680.1 ps mean over the top's flops, 145.0 ps skew over both levels at SS (top after its clock tree, estimated wires); 745.1 ps and 186.2 ps in T10 | T18, T17b, T16, T14 ECO, T14, T13, T10 |
 | ch_clk trees | 350 ps insertion, 80 ps skew | 378.0 ps, 96.5 ps in the routed partition at SS | P2 |
 | SLVT share | at most 28% of cells a level | 12.1% routed partition, 12.3% routed top after its hold ECO (13.6% in T7a) | O2, T14 ECO, T7a |
 | Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% in its sign-off run (fed over its M6 pins), 0.67% fed only at the top's M7 crossings; top after its hold ECO: 1.614% on VDD and 1.759% on VSS in sign-off's ir check (T14 ECO); routed before it: 1.61% and 1.76% in sign-off's ir check, 2.949% and 3.512% in the own routed analysis at the same feed points (T14) | P2 sign-off, R9, T14 ECO, T14 |
@@ -83,7 +88,9 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 
 ## Open items
 
-- The top's detailed routing is not clean. T14's nine passes leave 3,554 violations,
+- The top's detailed routing is not clean. T18's eight passes leave 7,425 violations,
+  5,425 of them inside the request buffer's fence (x 25 to 75 um, y 125 to 225 um) and
+  1,984 at the bus register's gap, and none at the west mouth (record T18). T14's nine passes left 3,554 violations,
   and the hold ECO's thirteen further passes 1,896 (sign-off's routing check: 1,863
   markers, 561 of them shorts, no open net), most at the two mouths of the strips
   above and below the write buffer (its west end and the bus register's gap), where its
@@ -114,10 +121,13 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   stage.
 - After the row-write change (record B5) the row clock gates no longer limit setup; T16's
   trees miss by 243.7 to 270.2 ps at the request buffer's slot data gates, from the
-  decoder's channel registers through the list select and the lane ranks. B6, on the
-  branch `b6`, registers one-hot lane lists in the decoder and takes the write buffer's
-  free-row search off its loop (record B6); its first top run, T17, failed legalization
-  on 52 input buffers at the west edge, so it is not on `main`.
+  decoder's channel registers through the list select and the lane ranks, and by 334.3 ps
+  once routed (T18). B6, on the branch `b6`, registers one-hot lane lists in the decoder
+  and takes the write buffer's free-row search off its loop (record B6). Its first top
+  run, T17, stopped in legalization on 52 port buffers left west of the rows beyond the
+  legalizer's reach; with them put into the west fence, T17b places at -0.1 ps, misses
+  setup by 166.8 ps after its tree and repair, and its global route overflows by 3. B6
+  is not on `main` until its layout is routed and signed off.
 - The top's second global placement is marginal in the bus register region, whose bins
   are a fifth of a cell wide: it diverged in T15 and T16, and ended on a snapshot in
   T16b. Routability inflation held to 1.5 times a cell's area let T16c converge
@@ -170,10 +180,13 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   skew (223.5 ps over both levels at SS, insertion 742.4 ps) and ch_clk skew (96.5 ps
   at SS), and the hold record fails on the hold misses above (hold buffers 3.95%
   against 10%), and the scan shift simulation passes (19 chains, 20,257 shifts); on T14
-  as routed the four-state reset check passes. The SPEF of the routed top names about 290 nets of
-  cloned clock gates (`clone_1_u_req_buffer/g_dispatch[2].u_dispatch_gate/icg`), whose
-  flat names hold a slash, so that every reader takes them for hierarchical names and
-  times them without their wires.
+  as routed the four-state reset check passes. The SPEF of the routed top names the
+  tree builder's cloned clock gates (`clone_1_u_req_buffer/g_dispatch[2].u_dispatch_gate/icg`)
+  and their tree nets with the slashes of their flat names, so that every reader takes
+  them for hierarchical names and times them without their wires. The tree stage's
+  renaming runs before the builder makes them and renamed nothing in T16c and T18; the
+  ECO stage now renames them ahead of its extraction, and the branch `b6` renames them
+  just after the tree (record T18).
 - The top's own routed drop analysis reads 2.949% on VDD and 3.512% on VSS at the link
   receiver, fed at the sign-off configuration's points as sign-off is, where sign-off's
   ir check reads 1.61% and 1.76% at the partitions (T14, as routed). The feed points do
