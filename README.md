@@ -118,7 +118,11 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   175 ps after the port budget's reference register, where a delay cell breaks setup;
   and shift hold -266.0 ps at SS on 554 endpoints (813 before), between configuration
   and decoder registers on scan_clk subtrees far apart. The fixes belong to the tree
-  stage.
+  stage. T16c's and T18's hold misses of about 240 ps come mostly from the slot
+  unpacker's data registers beside the write-buffer macros, whose gated tree's leaf nets
+  span up to 100 um across the macros and, once routed, clock them about 270 ps after
+  the registers that launch into their scan inputs (record T18). T18 has had no hold
+  repair.
 - After the row-write change (record B5) the row clock gates no longer limit setup; T16's
   trees miss by 243.7 to 270.2 ps at the request buffer's slot data gates, from the
   decoder's channel registers through the list select and the lane ranks, and by 334.3 ps
