@@ -140,6 +140,39 @@ global route, then 11 threads on CPUs 0-7 and 12-14 for detailed routing.
      - 3.72%
      - 2.83%
 
+T17b was then routed with eight passes in 94 minutes and streamed from the routed
+database (``make top-final TOP_FINAL_FROM=route``), without the hold ECO. T18, T16c's
+placement routed with main's flow (record T18), is the comparison.
+
+.. list-table:: T17b and T18 as routed, slow corner unless named (``6_route_*``)
+   :header-rows: 1
+
+   * - Figure
+     - T18 (B5)
+     - T17b (B6)
+   * - Router violations after eight passes
+     - 7,425 (5,425 in the request buffer's fence, 1,984 at the bus gap)
+     - 964 (40 in the request buffer's fence, 875 at the bus gap)
+   * - Setup WNS
+     - -334.3 ps on 6,739 endpoints (slot data gates)
+     - -322.7 ps on 5,155 endpoints (``queue_read`` through the dispatch select's buffer
+       chain to ``req_addr``)
+   * - Hold WNS, SS and FF
+     - -233.4 ps and -240.5 ps
+     - -56.0 ps and -75.9 ps
+   * - core_clk over both levels, SS
+     - 636.9 to 932.2 ps, skew 295.2 ps
+     - 631.5 to 775.4 ps, skew 144.0 ps
+   * - Cells, SLVT share
+     - 109,887, 15.6%
+     - 111,549, 12.6%
+
+Five BUFx2 and BUFx5 stages carry T17b's worst path's select from the dispatch queue's
+read pointer to 137 loads before a wire of 188 ps reaches the register. The route
+stage's SPEF still names the tree builder's clock gate clones with slashes (the branch
+renames them only from its next tree), so the dispatch registers behind them are
+timed without those nets' wires in this report.
+
 Open
 ----
 

@@ -290,13 +290,14 @@ the stage was not reached.
    * - T17b
      - anantapur_hdm
      - branch ``b6``: T17 with those buffers put in the west fence, 3 threads through
-       global route; tree, repair and global route
-     - -0.1 placed; -166.8 after the tree and repair; -242.0 at global route
-     - -122.7 ns at global route
-     - -64.5 at SS, -73.2 at FF at global route
+       global route, 11 for eight routing passes; final layout from the routed database
+     - -0.1 placed; -166.8 after the tree and repair; -242.0 at global route; -322.7
+       routed
+     - -122.7 ns at global route; -276.5 ns routed
+     - -64.5 at SS, -73.2 at FF at global route; -56.0 at SS, -75.9 at FF routed
      - 3 by area, all over the write buffer
-     - \-
-     - HPWL 1,664,289 um placed, 111,086 cells after the tree
+     - 964 after eight passes
+     - HPWL 1,664,289 um placed, 111,549 cells routed, SLVT 12.6%
 
    * - T18
      - anantapur_hdm
