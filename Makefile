@@ -78,6 +78,13 @@ req-buffer-lockstep:
 req-buffer-rows:
 	taskset -c $(OWN_CHECK_CPU) scripts/req_buffer_rows.sh $(TESTS)
 
+# the bench's tests with a checker bound into the write buffer: every line is in exactly one of the free map, a
+# spare queue or use, and each macro reads the line the mover sends; reported in build/own_checks/wbuf_lines
+.PHONY: wbuf-lines
+
+wbuf-lines:
+	taskset -c $(OWN_CHECK_CPU) scripts/wbuf_lines.sh $(TESTS)
+
 # own checks of the layout, outside ci: hold record, SLVT share, floorplan widths and flat timing,
 # reported in build/own_checks/LEVEL. The top's checks read the partition views in TOP_CHANNEL_DIR.
 .PHONY: hold-record slvt-share floorplan-widths flat-timing

@@ -218,9 +218,8 @@ module anantapur_hdm (
   logic         flit_drop;
   logic [3:0]   dec_valid;
   logic [3:0]   dec_write;
-  logic [3:0]   dec_hit;
+  logic [35:0]  dec_list;
   logic [63:0]  dec_tag;
-  logic [11:0]  dec_chan;
   logic [119:0] dec_line;
   logic [1:0]   dec_mode;
 
@@ -329,9 +328,8 @@ module anantapur_hdm (
     .decomp_mode   (decomp_mode),
     .dec_valid     (dec_valid),
     .dec_write     (dec_write),
-    .dec_hit       (dec_hit),
+    .dec_list      (dec_list),
     .dec_tag       (dec_tag),
-    .dec_chan      (dec_chan),
     .dec_line      (dec_line),
     .dec_mode      (dec_mode)
   );
@@ -383,9 +381,8 @@ module anantapur_hdm (
     .alloc_ok        (alloc_ok),
     .dec_valid       (dec_valid),
     .dec_write       (dec_write),
-    .dec_hit         (dec_hit),
+    .dec_list        (dec_list),
     .dec_tag         (dec_tag),
-    .dec_chan        (dec_chan),
     .dec_line        (dec_line),
     .dec_mode        (dec_mode),
     .line_valid      (line_valid),

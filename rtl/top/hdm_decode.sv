@@ -21,9 +21,8 @@ module hdm_decode (
 
   output logic [3:0]   dec_valid,
   output logic [3:0]   dec_write,
-  output logic [3:0]   dec_hit,
+  output logic [35:0]  dec_list,
   output logic [63:0]  dec_tag,
-  output logic [11:0]  dec_chan,
   output logic [119:0] dec_line,
   output logic [1:0]   dec_mode
 );
@@ -110,6 +109,7 @@ module hdm_decode (
 
   // stage 2: offset and dpa, interleave removal, channel hash
   logic [3:0][2:0]  chan_d;
+  logic [3:0][8:0]  list_d;
   logic [3:0][29:0] line_d;
 
   always_comb begin
@@ -147,6 +147,14 @@ module hdm_decode (
         chan_d[lane][b] = ^group_bits;
       end
       line_d[lane] = dpa_line[32:3];
+
+      // The request buffer's list (channel, or 8 for a miss) leaves here one-hot, because its placement
+      // compared these lists lane against lane from dec_hit on and missed its slot gates by 282.6 ps at SS
+      // (T14 ECO). dec_chan had 104 ps of slack at its input there, room for this decode.
+      for (int l = 0; l < 8; l++) begin
+        list_d[lane][l] = hit_q[lane] && chan_d[lane] == 3'(l);
+      end
+      list_d[lane][8] = !hit_q[lane];
     end
   end
 
@@ -160,11 +168,10 @@ module hdm_decode (
 
   always_ff @(posedge core_clk) begin
     dec_write <= alloc_write;
-    dec_hit <= hit_q;
     dec_mode <= decomp_mode;
     for (int lane = 0; lane < 4; lane++) begin
       dec_tag[16 * lane +: 16] <= tag_q[lane];
-      dec_chan[3 * lane +: 3] <= chan_d[lane];
+      dec_list[9 * lane +: 9] <= list_d[lane];
       dec_line[30 * lane +: 30] <= line_d[lane];
     end
   end

@@ -11,9 +11,8 @@ module req_buffer #(
 
   input  logic [3:0]   dec_valid,
   input  logic [3:0]   dec_write,
-  input  logic [3:0]   dec_hit,
+  input  logic [35:0]  dec_list,
   input  logic [63:0]  dec_tag,
-  input  logic [11:0]  dec_chan,
   input  logic [119:0] dec_line,
   input  logic [1:0]   dec_mode,
 
@@ -237,11 +236,17 @@ module req_buffer #(
   // their entries return through the pending map. Whether a list has entries in the array, the
   // room for each lane rank and the write slot of each queue are registers of their own, loaded
   // from the next counts, so that placement only selects registered bits.
-  request_t [3:0]  lane_request;
-  logic [3:0][3:0] lane_list;
-  logic [3:0][1:0] lane_rank;
-  logic [3:0]      lane_direct;
-  logic [3:0]      lane_stored;
+  // Placement works list by list on the decoder's one-hot lists. Comparing the lanes' lists pair by
+  // pair for their ranks, from dec_hit on, missed setup at SS by 282.6 ps at the slot gates, 182.0 ps
+  // at the link gates and 146.3 ps at row_next (T14 ECO).
+  request_t [3:0]       lane_request;
+  logic [8:0][3:0]      list_lanes;
+  logic [8:0][3:0][3:0] list_rank;
+  logic [8:0][3:0]      list_first;
+  logic [8:0][3:0]      list_later;
+  logic [8:0][3:0]      list_more;
+  logic [8:0][3:0]      list_stored;
+  logic [3:0]           lane_stored;
 
   logic [8:0][6:0]            list_count;
   logic [8:0][6:0]            list_ccount;
@@ -258,18 +263,36 @@ module req_buffer #(
     end
   endfunction
 
+  // lanes of each list, with their ranks, the first lane, later lanes and the lane count
+  // Counts are kept as thermometers (bit k: more than k lanes), which map to a few and-or levels
+  // where a sum mapped to a chain of xors.
   always_comb begin
-    logic [3:0] room;
     for (int i = 0; i < 4; i++) begin
       lane_request[i] = {dec_write[i], dec_tag[16 * i +: 16], dec_line[30 * i +: 30], dec_mode};
-      lane_list[i] = dec_hit[i] ? {1'b0, dec_chan[3 * i +: 3]} : MISS_LIST;
-      lane_rank[i] = '0;
-      for (int j = 0; j < i; j++) begin
-        lane_rank[i] = lane_rank[i] + 2'(dec_valid[j] && lane_list[j] == lane_list[i]);
+    end
+    lane_stored = '0;
+    for (int l = 0; l < 9; l++) begin
+      logic [4:0] seen;
+      logic [3:0] room;
+      seen = 5'b00001;
+      room = queue_room[l];
+      for (int i = 0; i < 4; i++) begin
+        logic [3:0] rank;
+        list_lanes[l][i] = dec_valid[i] && dec_list[9 * i + l];
+        rank = seen[3:0] & ~seen[4:1];
+        list_rank[l][i] = rank;
+        list_first[l][i] = list_lanes[l][i] && rank[0];
+        list_stored[l][i] = list_lanes[l][i] && (array_filled[l] || !(|(rank & room)));
+        lane_stored[i] = lane_stored[i] || list_stored[l][i];
+        seen = seen | (list_lanes[l][i] ? seen << 1 : 5'd0);
       end
-      room = queue_room[lane_list[i]];
-      lane_direct[i] = dec_valid[i] && !array_filled[lane_list[i]] && room[lane_rank[i]];
-      lane_stored[i] = dec_valid[i] && !lane_direct[i];
+      list_more[l] = seen[4:1];
+      for (int i = 0; i < 4; i++) begin
+        list_later[l][i] = 1'b0;
+        for (int j = i + 1; j < 4; j++) begin
+          list_later[l][i] = list_later[l][i] || list_lanes[l][j];
+        end
+      end
     end
   end
 
@@ -361,18 +384,18 @@ module req_buffer #(
       store_last[l] = '0;
       store_any[l] = 1'b0;
       for (int i = 0; i < 4; i++) begin
-        list_add[l] = list_add[l] + 3'(dec_valid[i] && lane_list[i] == 4'(l));
+        list_add[l] = list_add[l] + 3'(list_lanes[l][i]);
       end
       room = 3'(QUEUE_DEPTH) - 3'(queue_count[l]);
       direct_add[l] = array_filled[l] ? 3'd0 : list_add[l] < room ? list_add[l] : room;
       for (int i = 3; i >= 0; i--) begin
-        if (lane_stored[i] && lane_list[i] == 4'(l)) begin
+        if (list_stored[l][i]) begin
           store_first[l] = lane_entry[i];
           store_any[l] = 1'b1;
         end
       end
       for (int i = 0; i < 4; i++) begin
-        if (lane_stored[i] && lane_list[i] == 4'(l)) begin
+        if (list_stored[l][i]) begin
           store_last[l] = lane_entry[i];
         end
       end
@@ -383,31 +406,43 @@ module req_buffer #(
   // is stored too. Links are found from the lane ranks, and only the link behind a stored lane waits
   // for the split.
   always_comb begin
-    logic [3:0]      link_first;
+    logic [8:0][5:0] tail_link;
     logic [3:0]      link_later;
     logic [3:0][5:0] link_to;
+    for (int l = 0; l < 9; l++) begin
+      tail_link[l] = '0;
+      for (int i = 0; i < 4; i++) begin
+        tail_link[l] = tail_link[l] | (list_first[l][i] ? lane_entry[i] : 6'd0);
+      end
+    end
     for (int i = 0; i < 4; i++) begin
-      link_first[i] = dec_valid[i] && lane_rank[i] == 2'd0 && array_filled[lane_list[i]];
       link_later[i] = 1'b0;
       link_to[i] = '0;
-      for (int j = 3; j > i; j--) begin
-        if (dec_valid[j] && lane_list[j] == lane_list[i]) begin
-          link_later[i] = 1'b1;
-          link_to[i] = lane_entry[j];
+      for (int l = 0; l < 9; l++) begin
+        logic [5:0] to;
+        to = '0;
+        for (int j = 3; j > i; j--) begin
+          if (list_lanes[l][j]) begin
+            to = lane_entry[j];
+          end
         end
+        link_later[i] = link_later[i] || (list_stored[l][i] && list_later[l][i]);
+        link_to[i] = link_to[i] | (list_stored[l][i] ? to : 6'd0);
       end
     end
     for (int r = 0; r < 64; r++) begin
       next_enable[r] = 1'b0;
       next_value[r] = '0;
-      for (int i = 0; i < 4; i++) begin
-        // first lane behind the array tail
-        if (link_first[i] && array_tail[lane_list[i]] == 6'(r)) begin
+      // first lane behind the array tail
+      for (int l = 0; l < 9; l++) begin
+        if (array_filled[l] && list_more[l][0] && array_tail[l] == 6'(r)) begin
           next_enable[r] = 1'b1;
-          next_value[r] = next_value[r] | lane_entry[i];
+          next_value[r] = next_value[r] | tail_link[l];
         end
-        // next lane of the list behind a stored lane
-        if (lane_stored[i] && link_later[i] && lane_entry[i] == 6'(r)) begin
+      end
+      // next lane of the list behind a stored lane
+      for (int i = 0; i < 4; i++) begin
+        if (link_later[i] && lane_entry[i] == 6'(r)) begin
           next_enable[r] = 1'b1;
           next_value[r] = next_value[r] | link_to[i];
         end
@@ -564,6 +599,7 @@ module req_buffer #(
       logic [3:0]              rank_hit;
       logic [3:0]              lane_hit;
       logic                    refill_hit;
+      logic                    lane_take;
       logic                    attach_hit;
       logic                    data_clk;
       logic                    wline_clk;
@@ -593,16 +629,20 @@ module req_buffer #(
                         && queue_write[l] + SLOT_BITS'(k) == SLOT_BITS'(j);
         end
         for (int i = 0; i < 4; i++) begin
-          lane_hit[i] = dec_valid[i] && lane_list[i] == 4'(l) && rank_hit[lane_rank[i]];
+          lane_hit[i] = list_lanes[l][i] && |(rank_hit & list_rank[l][i]);
           data = data | (lane_hit[i] ? lane_request[i] : '0);
           entry = entry | (lane_hit[i] ? lane_entry[i] : 6'd0);
         end
-        attach_hit = attach_valid && held_entry == attach_entry && !refill_hit && !(|lane_hit);
+
+        // The ranks of a list's lanes run from 0 up, so some lane lands here exactly when the list has
+        // more lanes than the rank that would land here.
+        lane_take = |(rank_hit & list_more[l]);
+        attach_hit = attach_valid && held_entry == attach_entry && !refill_hit && !lane_take;
       end
 
       clock_gate u_data_gate (
         .clk       (core_clk),
-        .enable    (refill_hit || |lane_hit),
+        .enable    (refill_hit || lane_take),
         .scan_en   (scan_en),
         .gated_clk (data_clk)
       );

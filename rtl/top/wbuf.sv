@@ -24,16 +24,35 @@ module wbuf (
   output logic [1:0]   lnk_crd_data
 );
 
-  // free lines and the next free row of each bank
+  // free lines and the next free rows of each bank
+  // Each bank keeps a queue of two free rows (spare, then second), fed by a row picked a cycle ahead
+  // from the registered map. The pick leaves the map and joins the queue in the cycle after the search,
+  // and the search skips it meanwhile, so the map's next value needs only the registered pick. With the
+  // search in the map's own loop (map, search, decode, map), free_map missed setup at SS by 286.7 ps
+  // (T14 ECO). A pick is made only when the queue will have room for it. The pick is also held decoded
+  // into its high and low row digits, which keeps the decode off the search's input.
   logic [1:0][255:0] free_map;
   logic [1:0]        spare_valid;
   logic [1:0][7:0]   spare_row;
+  logic [1:0]        second_valid;
+  logic [1:0][7:0]   second_row;
+  logic [1:0]        pick_valid;
+  logic [1:0][7:0]   pick_row;
+  logic [1:0][15:0]  pick_high;
+  logic [1:0][15:0]  pick_low;
+  logic [1:0][255:0] pick_clear;
   logic [1:0]        search_found;
   logic [1:0][7:0]   search_row;
 
   for (genvar b = 0; b < 2; b++) begin : g_search
+    always_comb begin
+      for (int r = 0; r < 256; r++) begin
+        pick_clear[b][r] = pick_high[b][r / 16] && pick_low[b][r % 16];
+      end
+    end
+
     find_first #(.WIDTH(256)) u_search (
-      .bits  (free_map[b]),
+      .bits  (free_map[b] & ~pick_clear[b]),
       .found (search_found[b]),
       .index (search_row[b])
     );
@@ -65,18 +84,23 @@ module wbuf (
   // The beat's bank is chosen from registered state alone: the bank with a free row, or the
   // preferred one when both have. The mover then avoids that bank for the cycle, which keeps
   // the mover's choice off the beat's path to the macros.
-  logic       send_valid;
-  logic [2:0] send_chan;
-  logic [8:0] send_line;
-  logic       discard_valid;
-  logic [8:0] discard_line;
-  logic [7:0] queue_filled;
-  logic       prefer_bank;
-  logic       write_bank;
-  logic [8:0] write_line;
+  // The choice is a register of its own, loaded from the next spare flags, and each bank reads the
+  // line the mover picks for that bank without the block. From spare_valid through the mover's send
+  // choice, the macros' address and enable missed setup at SS by up to 230.2 ps (T14 ECO).
+  logic        send_valid;
+  logic [2:0]  send_chan;
+  logic [8:0]  send_line;
+  logic        discard_valid;
+  logic [8:0]  discard_line;
+  logic [7:0]  queue_filled;
+  logic [1:0]  read_ready;
+  logic        read_first;
+  logic [15:0] read_row;
+  logic        prefer_bank;
+  logic        write_bank;
+  logic [8:0]  write_line;
 
   assign line_ok = alloc_data_valid && |spare_valid && |slot_empty;
-  assign write_bank = spare_valid[1] && (!spare_valid[0] || prefer_bank);
   assign write_line = {spare_row[write_bank], write_bank};
 
   data_mover u_mover (
@@ -94,7 +118,10 @@ module wbuf (
     .send_line      (send_line),
     .discard_valid  (discard_valid),
     .discard_line   (discard_line),
-    .queue_filled   (queue_filled)
+    .queue_filled   (queue_filled),
+    .bank_ready     (read_ready),
+    .first_bank     (read_first),
+    .bank_row       (read_row)
   );
 
   // macros: bank is line bit 0, row is line[8:1], macro k holds bits [128k+127:128k]
@@ -105,8 +132,8 @@ module wbuf (
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign bank_write[b] = line_ok && write_bank == 1'(b);
-    assign bank_read[b] = send_valid && send_line[0] == 1'(b);
-    assign bank_address[b] = bank_write[b] ? spare_row[b] : send_line[8:1];
+    assign bank_read[b] = read_ready[b] && (alloc_data_valid ? write_bank != 1'(b) : read_first == 1'(b));
+    assign bank_address[b] = bank_write[b] ? spare_row[b] : read_row[8 * b +: 8];
 
     for (genvar k = 0; k < 4; k++) begin : g_macro
       sram_1p_256x128 u_sram (
@@ -153,13 +180,14 @@ module wbuf (
 
   // Freed lines enter the free map through two ports: the line read for the bus, a cycle after
   // its read, and one other line, where a miss or channel error goes first, then a released
-  // line, then a discarded one.
+  // line, then a discarded one. A discard is enabled exactly when neither of the others is there,
+  // so the third term is taken straight from the closed channels' queues.
   logic       other_valid;
   logic [8:0] other_line;
   logic       release_taken;
 
   assign release_taken = release_valid && !free_valid;
-  assign other_valid = free_valid || release_valid || discard_valid;
+  assign other_valid = free_valid || release_valid || |(queue_filled & ~chan_open);
   assign other_line = free_valid ? free_line : release_valid ? release_line : discard_line;
 
   function automatic logic [511:0] decode_line(input logic valid, input logic [8:0] line);
@@ -178,27 +206,39 @@ module wbuf (
 
   logic [511:0]      line_set;
   logic [1:0][255:0] free_set;
-  logic [1:0][255:0] free_clear;
-  logic [1:0]        spare_load;
 
   assign line_set = decode_line(read_valid, read_line) | decode_line(other_valid, other_line);
 
-  for (genvar b = 0; b < 2; b++) begin : g_free
-    logic [15:0] high;
-    logic [15:0] low;
-
-    assign spare_load[b] = bank_write[b] || !spare_valid[b];
-
-    always_comb begin
-      for (int k = 0; k < 16; k++) begin
-        high[k] = spare_load[b] && search_found[b] && search_row[b][7:4] == 4'(k);
-        low[k] = search_row[b][3:0] == 4'(k);
-      end
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
       for (int r = 0; r < 256; r++) begin
         free_set[b][r] = line_set[2 * r + b];
-        free_clear[b][r] = high[r / 16] && low[r % 16];
       end
     end
+  end
+
+  // spare queues: a write takes the spare, and the pick joins behind what is left
+  logic [1:0]      spare_next_valid;
+  logic [1:0][7:0] spare_next_row;
+  logic [1:0]      second_next_valid;
+  logic [1:0][7:0] second_next_row;
+  logic            prefer_next;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      spare_next_valid[b] = bank_write[b] ? second_valid[b] : spare_valid[b];
+      spare_next_row[b] = bank_write[b] ? second_row[b] : spare_row[b];
+      second_next_valid[b] = second_valid[b] && !bank_write[b];
+      second_next_row[b] = second_row[b];
+      if (pick_valid[b] && !spare_next_valid[b]) begin
+        spare_next_valid[b] = 1'b1;
+        spare_next_row[b] = pick_row[b];
+      end else if (pick_valid[b]) begin
+        second_next_valid[b] = 1'b1;
+        second_next_row[b] = pick_row[b];
+      end
+    end
+    prefer_next = line_ok ? !write_bank : prefer_bank;
   end
 
   always_ff @(posedge core_clk) begin
@@ -206,18 +246,30 @@ module wbuf (
       free_map <= '1;
       spare_valid <= '0;
       spare_row <= '0;
+      second_valid <= '0;
+      second_row <= '0;
+      pick_valid <= '0;
+      pick_row <= '0;
+      pick_high <= '0;
+      pick_low <= '0;
       prefer_bank <= 1'b0;
+      write_bank <= 1'b0;
     end else begin
-      free_map <= (free_map & ~free_clear) | free_set;
+      free_map <= (free_map & ~pick_clear) | free_set;
+      spare_valid <= spare_next_valid;
+      spare_row <= spare_next_row;
+      second_valid <= second_next_valid;
+      second_row <= second_next_row;
+      pick_valid <= search_found & ~second_next_valid;
+      pick_row <= search_row;
       for (int b = 0; b < 2; b++) begin
-        if (spare_load[b]) begin
-          spare_valid[b] <= search_found[b];
-          spare_row[b] <= search_row[b];
+        for (int k = 0; k < 16; k++) begin
+          pick_high[b][k] <= search_found[b] && !second_next_valid[b] && search_row[b][7:4] == 4'(k);
+          pick_low[b][k] <= search_row[b][3:0] == 4'(k);
         end
       end
-      if (line_ok) begin
-        prefer_bank <= !write_bank;
-      end
+      prefer_bank <= prefer_next;
+      write_bank <= spare_next_valid[1] && (!spare_next_valid[0] || prefer_next);
     end
   end
 
