@@ -77,7 +77,12 @@ global_placement -skip_io -density $density -bin_grid_count 256
 place_pins -hor_layers {M4 M6} -ver_layers {M5}
 # The first placed top overflowed global routing over the request buffer and between the write-buffer pairs,
 # so the second pass is routability driven as well.
-global_placement -timing_driven -routability_driven -density $density -bin_grid_count 256
+# The bins are shared by every region, so the bus register region, 10.8 um wide, gets bins of 0.042 um.
+# Routability inflation grows its registers beside the macros' pins, and with the strip mouths cell-free
+# (T16) the region stayed at an overflow of 0.15 while its density penalty grew until the pass diverged
+# (GPL-0305); at a density of 0.5 the region holds 519 um2 for 297 um2 of cells. Inflation is held to 1.5.
+global_placement -timing_driven -routability_driven -density $density -bin_grid_count 256 \
+    -routability_max_inflation_ratio 1.5
 
 foreach spec $withheld_rows {
     lassign $spec name site x y orient count spacing
