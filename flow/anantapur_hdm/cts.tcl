@@ -24,18 +24,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set build $::env(TOP_BUILD_DIR)
 
-# cloned gate names
-# Placement's repair clones some dispatch clock gates under flat names that hold a slash
-# (clone_1_u_req_buffer/g_dispatch[2].u_dispatch_gate/icg). Written to a SPEF, every reader takes such a name
-# for a hierarchical one and times the net without its wires (288 SPEF lines of T14's route), so the clones
-# and their nets lose the slashes here.
-foreach object [concat [$block getInsts] [$block getNets]] {
-  set name [$object getName]
-  if {[string match clone* $name] && [string first / $name] >= 0} {
-    $object rename [string map {/ _} $name]
-  }
-}
-
 set dont_use {}
 foreach pattern $::env(DONT_USE_CELLS) {
   if {$pattern ne "SDF*"} {
@@ -79,6 +67,18 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
   -root_buf BUFx16f_ASAP7_75t_L
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+
+# cloned gate names
+# The tree builder clones some dispatch clock gates under their flat names, slashes included
+# (clone_1_u_req_buffer/g_dispatch[2].u_dispatch_gate/icg), and names their tree nets after them. Written
+# to a SPEF, every reader takes such a name for a hierarchical one and times the net without its wires (288
+# SPEF lines of T14's route), so the clones and their nets lose the slashes once the tree is built.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string first clone $name] >= 0 && [string first / $name] >= 0} {
+    $object rename [string map {\\/ _ / _} $name]
+  }
+}
 estimate_parasitics -placement
 utl::report [format "core_clk after the tree: %.1f ps at the registers, slow corner" \
   [mean_clock_arrival core_clk slow]]

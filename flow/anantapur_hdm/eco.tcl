@@ -11,21 +11,6 @@ foreach corner {slow typ fast} {
   read_spef -corner $corner $build/6_route.spef
 }
 
-# cloned gate names
-# The tree stage's clock gate clones and the tree nets behind them carry the gate's flat name, slashes
-# included (clone_1_u_req_buffer/g_dispatch[2].u_dispatch_gate/icg). The tree stage's renaming runs before
-# the tree and finds none (T18), so the names are cleared here, ahead of the ECO's extraction, because every
-# SPEF reader takes such a name for a hierarchical one and times the net without its wires.
-set renamed 0
-foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
-  set name [$object getName]
-  if {[string first clone $name] >= 0 && [string first / $name] >= 0} {
-    $object rename [string map {\\/ _ / _} $name]
-    incr renamed
-  }
-}
-utl::report "eco: $renamed cloned gates and tree nets renamed without slashes"
-
 set dont_use {}
 foreach pattern $::env(DONT_USE_CELLS) {
   if {$pattern ne "SDF*"} {
