@@ -1334,7 +1334,7 @@ failing test, and names it. The landing checks run the bench, coverage (at
 least 90% of lines and branches) and the mutants at both levels on every
 change.
 
-Two such changes have been made since. Run T13 missed setup after its tree by
+Three such changes have been made since. Run T13 missed setup after its tree by
 457.9 ps at the request buffer's clock-gate enables, behind about 1,200 ps of
 logic from the list and queue counters (record T13). The request buffer now
 keeps three registers a list, loaded from the next counts: whether the list
@@ -1358,6 +1358,23 @@ enable then needs only registered bits. A checker bound into the bench shows in
 every test that no refill reads a row last written for a direct lane and that
 the lists never count more requests than there are entries, and the corrected
 lockstep compares the two versions on every cycle (record B5).
+
+A third change followed from the same sign-off, whose other setup misses started
+at the decoder's ``dec_hit`` and ``dec_chan`` (slot data-gate enables -282.6 ps)
+and in the write buffer's free-line search (the free map's inputs -286.7 ps) and
+mover (macro address -230.2 ps). The decoder now registers a one-hot list
+for each lane, and the request buffer places lanes list by list with
+thermometer counts, so that no lane compares its list with another's. Each
+write-buffer bank keeps two free rows, picked a cycle ahead from the
+registered map, the write bank is a register, and the mover forms each bank's
+read from registered state. No stage is added on the request path. A beat may
+take a different row than before, up to three free rows a bank stay out of
+the map, and after a core reset the first free row is offered a cycle later.
+The bench, coverage and mutants pass as before, a checker bound into the write
+buffer (``make wbuf-lines``) shows in every test that each line is in exactly
+one place and that each macro reads the line the mover sends, and the top
+routed with it leaves 964 router violations where the previous RTL left 7,425
+(record B6).
 
 Two items were open at the freeze and would be such changes. The top's size
 misses the sign-off's bar (80,358 cells against at most 57,000, record A1),

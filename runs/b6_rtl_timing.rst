@@ -1,11 +1,11 @@
-B6: decoder list bits, write-buffer free rows and macro reads (branch, not adopted)
-====================================================================================
+B6: decoder list bits, write-buffer free rows and macro reads
+=============================================================
 
 B6 is an RTL change on the branch ``b6`` (commit a2b0182), made in a scratch worktree
 with 3 threads on CPUs 12 to 14, for the setup misses that remain behind B5 in sign-off
 of T14 after its hold ECO (own timing session on its routed database, func mode, SS).
-It has not been placed: T17, its first top run, failed legalization (below), so the RTL
-on ``main`` stays B5's.
+T17, its first top run, failed legalization, and T17b, with the legalization fix below,
+was routed on the branch. B6 was merged into ``main`` after T17b's route.
 
 Changes
 -------

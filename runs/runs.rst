@@ -349,7 +349,7 @@ Records
 - `T15: taller strips and a cell-free west mouth (not adopted) <t15_top_place.rst>`_
 - `P4: partition clock and signal slew (unfinished) <p4_channel_slew.rst>`_
 - `B5: request buffer row writes from registered bits <b5_row_gate.rst>`_
-- `B6: decoder list bits, write-buffer free rows and macro reads (branch, not adopted) <b6_rtl_timing.rst>`_
+- `B6: decoder list bits, write-buffer free rows and macro reads <b6_rtl_timing.rst>`_
 - `T16: top with the row-write change and T15's repair settings <t16_top_place.rst>`_
 - `P5: partition tree and ECO routing (unfinished) <p5_channel_route.rst>`_
 - `T18: the row-write top routed <t18_top_route.rst>`_

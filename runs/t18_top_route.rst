@@ -63,9 +63,8 @@ nothing, because the tree builder makes the clones (``clone_1_u_req_buffer/g_dis
 u_dispatch_gate/icg`` and its 24 tree nets appear first in the tree's own log). T18's
 SPEF therefore again names them with slashes, and the route stage's timing read them
 without wires (STA-1650 on ``clonenet_1_u_req_buffer/g_dispatch[6].dispatch_clk`` and
-others). The ECO stage now renames them ahead of its extraction (48 objects on T16c's
-database, checked by loading it), and the branch ``b6`` moves the tree stage's renaming
-to just after the tree, for the next top run.
+others). The renaming, tried on T16c's global-route database, renames 48 objects and
+leaves no slash in a clone's name; the tree stage now runs it just after the tree.
 
 Not done
 --------

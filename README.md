@@ -54,8 +54,10 @@ registers, which B6 (branch `b6`, record B6) shortens; T16b's global route overf
 with main's flow (record T18): eight passes leave 7,425 router violations, 5,425 of them
 inside the request buffer's fence and 1,984 at the bus register's gap, with setup at
 -334.3 ps and hold at -240.5 ps at FF, and its final layout is streamed from the routed
-database without the hold ECO. T17b (branch `b6`, record B6) places B6 at -0.1 ps, and
-its global route overflows by 3, with hold at -73.2 ps at FF against T16c's -224.6 ps.
+database without the hold ECO. T17b, built on a branch from B6 (record B6), places at
+-0.1 ps, its global route overflows by 3, and eight routing passes leave 964 violations,
+with setup at -322.7 ps and hold at -75.9 ps at FF; B6 was then merged, so the RTL on
+`main` is B6's, and T17b's layout is its latest, with its hold ECO still to run.
 
 ## Targets and results
 
@@ -126,12 +128,15 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 - After the row-write change (record B5) the row clock gates no longer limit setup; T16's
   trees miss by 243.7 to 270.2 ps at the request buffer's slot data gates, from the
   decoder's channel registers through the list select and the lane ranks, and by 334.3 ps
-  once routed (T18). B6, on the branch `b6`, registers one-hot lane lists in the decoder
-  and takes the write buffer's free-row search off its loop (record B6). Its first top
-  run, T17, stopped in legalization on 52 port buffers left west of the rows beyond the
-  legalizer's reach; with them put into the west fence, T17b places at -0.1 ps, misses
-  setup by 166.8 ps after its tree and repair, and its global route overflows by 3. B6
-  is not on `main` until its layout is routed and signed off.
+  once routed (T18). B6 registers one-hot lane lists in the decoder and takes the write
+  buffer's free-row search off its loop (record B6). Its first top run, T17, stopped in
+  legalization on 52 port buffers left west of the rows beyond the legalizer's reach;
+  with them put into the west fence, T17b places at -0.1 ps and misses setup by 166.8 ps
+  after its tree and repair and by 322.7 ps once routed, now from the dispatch queues'
+  read pointers through a chain of buffers to the dispatch registers. T17b was built on
+  the branch before the merge, with the tree stage's renaming still ahead of the tree.
+  `make req-buffer-lockstep` does not build against B6's decoder ports; B6 was compared
+  with B5 through a wrapper outside the repository (record B6).
 - The top's second global placement is marginal in the bus register region, whose bins
   are a fifth of a cell wide: it diverged in T15 and T16, and ended on a snapshot in
   T16b. Routability inflation held to 1.5 times a cell's area let T16c converge
@@ -188,9 +193,8 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   tree builder's cloned clock gates (`clone_1_u_req_buffer/g_dispatch[2].u_dispatch_gate/icg`)
   and their tree nets with the slashes of their flat names, so that every reader takes
   them for hierarchical names and times them without their wires. The tree stage's
-  renaming runs before the builder makes them and renamed nothing in T16c and T18; the
-  ECO stage now renames them ahead of its extraction, and the branch `b6` renames them
-  just after the tree (record T18).
+  renaming ran before the builder makes them and renamed nothing in T16c, T17b and T18;
+  it now runs just after the tree (record T18).
 - The top's own routed drop analysis reads 2.949% on VDD and 3.512% on VSS at the link
   receiver, fed at the sign-off configuration's points as sign-off is, where sign-off's
   ir check reads 1.61% and 1.76% at the partitions (T14, as routed). The feed points do
@@ -199,11 +203,14 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 
 ## RTL freeze
 
-The RTL is frozen (specification, section RTL freeze). Two changes have been made since,
-both for the request buffer's clock-gate enables: registered list flags, after T13 missed
+The RTL is frozen (specification, section RTL freeze). Three changes have been made since.
+Two are for the request buffer's clock-gate enables: registered list flags, after T13 missed
 them by 457.9 ps (record B4), and row writes for every valid lane, after T14's sign-off
 missed the row gates by 320.2 ps (record B5, checked by the bench, a checker bound into
 it, `make req-buffer-rows`, and the lockstep, whose stimulus B5 corrected).
+The third, B6, registers one-hot lane lists in the decoder and takes the write buffer's
+free-row search and the mover's macro reads off their loops, after the same sign-off's
+remaining misses (record B6, checked by the bench and `make wbuf-lines`).
 An RTL change now needs a reason from a report, a review finding or a failing test, and `make ci` runs the
 bench, coverage (90% of lines and branches) and mutants on both levels for every
 change.
