@@ -142,7 +142,8 @@ global route, then 11 threads on CPUs 0-7 and 12-14 for detailed routing.
 
 T17b was then routed with eight passes in 94 minutes and streamed from the routed
 database (``make top-final TOP_FINAL_FROM=route``), without the hold ECO. T18, T16c's
-placement routed with main's flow (record T18), is the comparison.
+placement routed with main's flow (record T18), is the comparison. Its cells are drawn in
+``anantapur_hdm_t17b_route.png`` (``picture.py`` on the routed database).
 
 .. list-table:: T17b and T18 as routed, slow corner unless named (``6_route_*``)
    :header-rows: 1
