@@ -174,6 +174,16 @@ stage's SPEF still names the tree builder's clock gate clones with slashes (the 
 renames them only from its next tree), so the dispatch registers behind them are
 timed without those nets' wires in this report.
 
+Sign-off's timing checks then ran on T17b's final layout, through a copy of the
+top's configuration that names ``main``'s partition views, which T17b was built against
+(``signoff run ... --only timing,routing -j 3`` on CPUs 12 to 14; the copy is not in
+the repository, and the routing check had not finished when the session ended). They
+read setup -311.8 ps at SS on 5,123 of 35,051 endpoints, from ``queue_read`` to
+``req_addr``; hold in func -192.2 ps at SS at the controller input ``mc5_ready``, with
+2,227 endpoints missing at FF; hold in shift -340.5 ps at SS, from the configuration
+registers into the decoder's shift select registers; and 100 pins over the slew limit
+at SS (T18: 160). T17b has had no hold repair.
+
 Open
 ----
 

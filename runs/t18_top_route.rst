@@ -66,6 +66,60 @@ without wires (STA-1650 on ``clonenet_1_u_req_buffer/g_dispatch[6].dispatch_clk`
 others). The renaming, tried on T16c's global-route database, renames 48 objects and
 leaves no slash in a clone's name; the tree stage now runs it just after the tree.
 
+Sign-off
+--------
+
+``signoff run signoff/anantapur_hdm.toml --record -j 3`` ran on T18's final layout on
+CPUs 8 to 11 (run ``t18_route``). Every miss lies under a row of ``signoff/pending``,
+whose rows now give these figures:
+
+.. list-table:: Sign-off of T18 as routed (run ``t18_route``) against T14 after its hold ECO
+   :header-rows: 1
+
+   * - Check
+     - T14 ECO
+     - T18
+   * - setup, SS
+     - -320.2 ps on 7,199 endpoints
+     - -334.3 ps on 6,881
+   * - hold in func, SS and FF
+     - -192.2 ps, -131.2 ps
+     - -233.4 ps, -240.5 ps (no hold repair)
+   * - hold in shift, SS
+     - -266.0 ps on 554 endpoints
+     - -264.1 ps on 797
+   * - register clock slew at TT
+     - 145.4 ps on 322 pins
+     - 285.4 ps on 713 pins (the slot unpacker's data registers)
+   * - port skew at SS
+     - 61.5 ps on 17 registers
+     - 55.2 ps on 74
+   * - electrical slew at SS
+     - 1,123 pins, worst 1.687 ns
+     - 160 pins, worst 480.2 ps
+   * - routing markers
+     - 1,863
+     - 7,415 (2,108 shorts)
+   * - LVS shorts
+     - 172
+     - 268
+   * - DRC, rules that stock blocks keep
+     - 10 rules, 182 markers
+     - 12 rules, 582 markers on 282 of 1,406 windows
+   * - static drop, ir check
+     - 1.614% on VDD, 1.759% on VSS
+     - passes
+   * - cells, buffers and ties aside
+     - 81,733
+     - 81,739
+
+The checks of the function, the logic, the grid, the macros, power and the timing
+constraints pass, with four mutants surviving at the top as before. The scan_mode
+port buffer and the repair margins took the electrical slew from 1,123 pins to 160.
+The run's verdict is SIGNOFF OPEN: 21 checks pass, and size, routing, DRC, LVS, slack,
+clocks, electrical and levels are open. Its figures replace T14's in
+``runs/signoff.csv``.
+
 Not done
 --------
 

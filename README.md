@@ -14,12 +14,15 @@ protected write data. It is built in ASAP7 for a 1.0 GHz core clock at SS, 0.63 
 The design is **not signed off**. Both levels are synthesised and placed at full size,
 and the RTL is frozen. The partition is routed to GDS (record P2), its hold is repaired
 on the routed layout by an ECO stage (record P3), and its whole sign-off run is open only
-on clock and signal slew. The top's latest whole sign-off run in both modes is on T14
-after its hold ECO (record "T14 ECO: hold repair on the routed top", run
-`t14_eco_rec`): **SIGNOFF OPEN**, 21 checks pass, open on size, routing (1,863
-markers, no open net), DRC (10 rules), LVS (172 shorts), slack, clocks, electrical slew
-and levels, every miss under its row in `signoff/pending`, and its figures are in
-`runs/signoff.csv`. The ECO added 1,246 hold buffers to T14 as routed and left 1,896
+on clock and signal slew. The top's latest whole sign-off run in both modes is on T18,
+the previous RTL (B5) routed and streamed without hold repair (record T18, run
+`t18_route`): **SIGNOFF OPEN**, 21 checks pass, and size, slack (setup -334.3 ps, hold
+-264.1 ps), clocks, electrical slew (160 pins), routing (7,415 markers), DRC (12 rules,
+582 markers), LVS (268 shorts) and levels are open, every miss under its row in
+`signoff/pending`, and its figures are in `runs/signoff.csv`. The RTL on `main` is now
+B6's, whose first routed layout, T17b, has had only sign-off's timing checks (record
+B6). Before T18, T14 after its hold ECO had a whole run (record "T14 ECO: hold
+repair on the routed top", run `t14_eco_rec`, SIGNOFF OPEN). That ECO added 1,246 hold buffers to T14 as routed and left 1,896
 router violations after 13 passes; the final stage fills and streams it. T14 as routed,
 before the ECO, had its own whole run (record "T14: top routed from the band
 floorplan"). On the
