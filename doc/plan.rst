@@ -1301,11 +1301,9 @@ buffer busy behind slow controllers and holds writes behind queues full of
 reads. Each partition may hold 33 lines read for the bus and not yet taken by
 its controller, 32 in staging and one write in the output slice, since a
 staging line is freed only when both halves of its write have entered the
-slice (section Credit return). The check fails on the frozen RTL. The stalled
-partitions hold 272 lines against 264 on every seed, because a staging line
-is freed once its second half is read from staging, while the write still
-waits in the issue and encode registers ahead of the slice. Data and order
-stay correct. The test also shows that the 64 request credits bound the
+slice (section Credit return). The stalled partitions hold 264 lines on
+every seed, and held 272 before the fourth change under the freeze (section
+RTL freeze). The test also shows that the 64 request credits bound the
 lines in use: at most 64 of the 512 are taken in any phase, so a data beat
 never finds a bank without a free line, and the buffer's handling of that
 case cannot be reached from the ports.
@@ -1334,7 +1332,7 @@ failing test, and names it. The landing checks run the bench, coverage (at
 least 90% of lines and branches) and the mutants at both levels on every
 change.
 
-Three such changes have been made since. Run T13 missed setup after its tree by
+Four such changes have been made since. Run T13 missed setup after its tree by
 457.9 ps at the request buffer's clock-gate enables, behind about 1,200 ps of
 logic from the list and queue counters (record T13). The request buffer now
 keeps three registers a list, loaded from the next counts: whether the list
@@ -1375,6 +1373,16 @@ buffer (``make wbuf-lines``) shows in every test that each line is in exactly
 one place and that each macro reads the line the mover sends, and the top
 routed with it leaves 964 router violations where the previous RTL left 7,425
 (record B6).
+
+The fourth change follows from the testbench's ``held_writes`` test, which
+failed on every seed with 272 lines held by stalled partitions against 264.
+The staging queue freed a line once its write's second half was read from
+staging, while that half still waited in the issue and encode registers, so
+its credit came back two writes early. The queue now keeps a freed pointer
+of its own, moved when a write's second half enters the output slice, and
+returns credits from it (section Credit return). The read pointer still
+selects the next line to read. The test passes on seeds 1 to 3 with 264
+lines, and the bench, coverage and mutants pass as before (record B7).
 
 Two items were open at the freeze and would be such changes. The top's size
 misses the sign-off's bar (80,358 cells against at most 57,000, record A1),

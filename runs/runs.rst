@@ -353,3 +353,4 @@ Records
 - `T16: top with the row-write change and T15's repair settings <t16_top_place.rst>`_
 - `P5: partition tree and ECO routing (unfinished) <p5_channel_route.rst>`_
 - `T18: the row-write top routed <t18_top_route.rst>`_
+- `B7: staging lines freed at the output slice <b7_staging_free.rst>`_

@@ -21,6 +21,7 @@ module chan_issue (
   input  logic         line_staged,
   output logic         stage_read,
   output logic         stage_read_half,
+  output logic         stage_free,
   input  logic [255:0] stage_data,
   output logic         mc_valid,
   input  logic         mc_ready,
@@ -267,7 +268,9 @@ module chan_issue (
     .check(encode_ecc)
   );
 
-  // two-entry output slice
+  // two-entry output slice; a write's staging line is freed as its second half enters it
+  assign stage_free = encode_move && encode_write && encode_last;
+
   assign slice_in = {encode_entry, encode_ecc, encode_data};
   assign main_free = !mc_valid || mc_ready;
   assign main_load = main_free && (skid_valid || encode_valid);

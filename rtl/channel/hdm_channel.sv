@@ -57,6 +57,7 @@ module hdm_channel #(
   logic         line_staged;
   logic         stage_read;
   logic         stage_read_half;
+  logic         stage_free;
   logic [255:0] stage_read_data;
   logic         table_insert;
   logic [45:0]  table_insert_entry;
@@ -142,6 +143,7 @@ module hdm_channel #(
     .line_staged(line_staged),
     .read(stage_read),
     .read_half(stage_read_half),
+    .free(stage_free),
     .read_data(stage_read_data)
   );
 
@@ -188,6 +190,7 @@ module hdm_channel #(
     .line_staged(line_staged),
     .stage_read(stage_read),
     .stage_read_half(stage_read_half),
+    .stage_free(stage_free),
     .stage_data(stage_read_data),
     .mc_valid(mc_valid),
     .mc_ready(mc_ready),

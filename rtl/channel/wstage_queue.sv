@@ -11,6 +11,7 @@ module wstage_queue (
   output logic         line_staged,
   input  logic         read,
   input  logic         read_half,
+  input  logic         free,
   output logic [255:0] read_data
 );
 
@@ -19,7 +20,11 @@ module wstage_queue (
   logic [5:0] write_gray_sync;
   logic [4:0] read_index;
   logic [5:0] read_gray;
-  logic [5:0] read_gray_sync;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] freed_index;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0] freed_gray;
+  logic [5:0] freed_gray_sync;
 
   // core side, a line counts once its second half is written
   gray_counter #(.WIDTH(6)) write_pointer (
@@ -30,22 +35,23 @@ module wstage_queue (
     .gray(write_gray)
   );
 
-  for (genvar i = 0; i < 6; i++) begin : gen_read_sync
-    sync_2ff read_sync (
+  for (genvar i = 0; i < 6; i++) begin : gen_freed_sync
+    sync_2ff freed_sync (
       .clk(core_clk),
-      .d(read_gray[i]),
-      .q(read_gray_sync[i])
+      .d(freed_gray[i]),
+      .q(freed_gray_sync[i])
     );
   end
 
   credit_return #(.WIDTH(6)) credits (
     .clk(core_clk),
     .enable(credit_enable),
-    .freed_gray(read_gray_sync),
+    .freed_gray(freed_gray_sync),
     .credit(credit)
   );
 
-  // channel side, a line is freed once its second half is read
+  // channel side, the read pointer moves on once a line's second half is read, and the line is freed, and
+  // its credit returned, once that half has entered the output slice (specification, section Credit return)
   for (genvar i = 0; i < 6; i++) begin : gen_write_sync
     sync_2ff write_sync (
       .clk(ch_clk),
@@ -60,6 +66,14 @@ module wstage_queue (
     .advance(read && read_half),
     .index(read_index),
     .gray(read_gray)
+  );
+
+  gray_counter #(.WIDTH(6)) freed_pointer (
+    .clk(ch_clk),
+    .clear(ch_clear),
+    .advance(free),
+    .index(freed_index),
+    .gray(freed_gray)
   );
 
   assign line_staged = write_gray_sync != read_gray;

@@ -175,14 +175,15 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   route stage missed clean by 2 violations, so it has no final layout (record P5). Its hold buffers take 8.12% of its cell
   area after the ECO stage, over the 8% allowed (record P3).
 - The testbench's held-writes test (`make held-writes`, outside the bench's twelve runs)
-  fails on the frozen RTL: stalled partitions hold 272 lines read for the bus and not
-  yet taken by their controllers, against the 264 that the specification allows (section
-  Credit return), because a staging line is freed when the second half of its write is
-  read rather than when it enters the output slice. Data and order stay correct. It is
-  listed in `signoff/pending`; an RTL change or a corrected specification is not yet
-  decided. The same test shows that the 64 request credits keep at most 64 of the
+  failed on the RTL before B7 with 272 lines held by stalled partitions against the 264
+  that the specification allows (section Credit return), and passes with B7 (264 lines on
+  seeds 1 to 3). It also shows that the 64 request credits keep at most 64 of the
   write buffer's 512 lines in use, so its handling of a bank without a free line cannot
   be reached from the ports, and mutants there survive.
+- With B7 one more mutant survives in the partition's control-logic draw (18 of 20
+  killed, 19 of 20 before): the match table's entry clock gate enabled without an
+  insert. It survives every run of the bench; by reading of the RTL it alters an entry
+  only while the table is full.
 - Four mutants survive at the top and three in the partition's draw, each explained in
   record B3. The data mover's spacing of one line a partition every two core cycles has
   no check, since the bench may not reach inside the design.
@@ -206,7 +207,7 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 
 ## RTL freeze
 
-The RTL is frozen (specification, section RTL freeze). Three changes have been made since.
+The RTL is frozen (specification, section RTL freeze). Four changes have been made since.
 Two are for the request buffer's clock-gate enables: registered list flags, after T13 missed
 them by 457.9 ps (record B4), and row writes for every valid lane, after T14's sign-off
 missed the row gates by 320.2 ps (record B5, checked by the bench, a checker bound into
@@ -214,6 +215,10 @@ it, `make req-buffer-rows`, and the lockstep, whose stimulus B5 corrected).
 The third, B6, registers one-hot lane lists in the decoder and takes the write buffer's
 free-row search and the mover's macro reads off their loops, after the same sign-off's
 remaining misses (record B6, checked by the bench and `make wbuf-lines`).
+The fourth, B7, frees a partition's staging line, and returns its credit, when its
+write's second half enters the output slice rather than when it is read from staging,
+after the testbench's held-writes test failed (record B7, checked by the bench and
+`make held-writes`).
 An RTL change now needs a reason from a report, a review finding or a failing test, and `make ci` runs the
 bench, coverage (90% of lines and branches) and mutants on both levels for every
 change.
