@@ -88,12 +88,15 @@ utl::report [format "cfg_clk after the tree: %.1f ps at the registers, slow corn
 # insertion delay
 # core_clk reaches the flops of both levels 600 ps after its pin, and cfg_clk, divided from it outside,
 # reaches its own registers at the same time, so that the 2:1 paths between them hold. Buffers go
-# ahead of each clock mux, on the port net, until the mean arrival at the slow corner is reached.
+# behind each clock mux, on its output net ahead of the tree, until the mean arrival at the slow corner
+# is reached, so that scan_clk, which the muxes select in shift mode, gets the same delay. Ahead of the
+# muxes, on the port nets, they left T17b's cfg_clk registers 490 ps ahead of the core_clk registers in
+# shift mode, and shift hold 340.5 ps short at SS on the paths between them.
 proc delay_clock {clock target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set net [[$block findBTerm $clock] getNet]
-  set mux [[lindex [$net getITerms] 0] getInst]
+  set mux [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+  set net [[$mux findITerm Y] getNet]
   set location [lmap value [$mux getLocation] { expr {double($value) / $dbu} }]
   set count 0
   set step 0.0
@@ -107,7 +110,7 @@ proc delay_clock {clock target} {
     estimate_parasitics -placement
     set step [expr {([mean_clock_arrival $clock slow] - $arrival) / $batch}]
   }
-  utl::report [format "%s: %d delay buffers ahead of the mux, %.1f ps at the registers" $clock $count \
+  utl::report [format "%s: %d delay buffers behind the mux, %.1f ps at the registers" $clock $count \
     [mean_clock_arrival $clock slow]]
 }
 delay_clock core_clk 600.0

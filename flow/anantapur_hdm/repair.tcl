@@ -3,8 +3,8 @@ source [file dirname [info script]]/procs.tcl
 source [file dirname [info script]]/controller_budgets.tcl
 source [file dirname [info script]]/legalization.tcl
 
-# Electrical rules are repaired in a session of its own with the slow corner alone, between the tree and
-# global routing. Hold is repaired at all three corners in the global-route stage.
+# Electrical rules and setup are repaired in a session of its own with the slow corner alone, between the
+# tree and global routing. Hold is repaired at all three corners in the global-route stage.
 source $::env(PLATFORM_TCL)
 define_corners slow
 foreach lib $::env(TOP_SLOW_LIBS) {
@@ -41,10 +41,14 @@ unset_case_analysis [get_ports scan_en]
 # (686 ps of slew at a cloned gate in T5), so the nets are repaired here, at the slow corner.
 repair_design
 
-# Setup is not repaired in this stage. On the T5 database a bounded setup repair (20% of the failing
-# endpoints, 10 passes) had made no step after 40 minutes, since 6,795 endpoints fail and the worst paths
-# are the request buffer's clock-gate enables and the registers behind those gates, whose logic is deeper
-# than the cycle less the gates' clock lead (record T5). Those misses belong to the RTL.
+# setup repair at the slow corner, with the tree in place
+# On the T5 database a bounded setup repair (20% of the failing endpoints, 10 passes) had made no step after
+# 40 minutes, since 6,795 endpoints failed behind the request buffer's clock gates (record T5). With the
+# request buffer of B6, placement ends at -0.1 ps, and T17b's tree and electrical repair left -166.8 ps on
+# 1,095 endpoints, from the tree's skew between the register tree and the gated dispatch registers and from
+# the queue read pointers' buffer chains (137 loads each), which placement's repair built for the ideal
+# clock. The same bound as placement's repair applies.
+repair_timing -setup -repair_tns 20 -max_passes 10
 legalize_cells
 check_placement -verbose
 estimate_parasitics -placement
