@@ -43,6 +43,9 @@ All runs on ``main`` with B7, CPUs 0 to 7 and 12 to 14.
    * - Top bench and coverage (the same run on ``signoff/anantapur_hdm.toml``)
      - pass
      - pass, 25 of 25 items
+   * - Top mutants
+     - 27 of 30, 17 of 20 in control logic
+     - 27 of 30, 17 of 20 in control logic, the same survivors
    * - ``make req-buffer-rows``
      - pass, 4,391 refills
      - pass, 4,397 refills
