@@ -137,6 +137,7 @@ package bench_pkg;
     request writes[8][$];
     int unsigned next_order;
     int served[8];
+    int served_writes[8];
     int misses;
     int channel_errors;
     int lost;
@@ -157,6 +158,7 @@ package bench_pkg;
       strict_left = 0;
       checked = 0;
       foreach (served[index]) served[index] = 0;
+      foreach (served_writes[index]) served_writes[index] = 0;
     endfunction
 
     function automatic bit strict(request item);
@@ -303,6 +305,7 @@ package bench_pkg;
         end
       end
       served[channel]++;
+      if (write) served_writes[channel]++;
       checked++;
       retire(item);
     endfunction

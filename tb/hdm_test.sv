@@ -1340,6 +1340,84 @@ module hdm_test (
     check_counters();
   endtask
 
+  // Each stalled channel takes four reads, which fill its issue path and output slice, then 32 writes
+  // that fill its match table, a read that waits at the queue head behind them, and a 33rd write that
+  // waits at the top for a staging credit. The table holds the writes of a channel in turn, so the
+  // oldest write of a full table sits one entry further on in each round, and the channels start
+  // four entries apart.
+  task automatic fill_match_tables();
+    request group[$];
+    request last_fill[8];
+    longint sent_at[8];
+    longint taken_at[8];
+    int served[8];
+    bit [31:0] places;
+    int place;
+    int shift;
+    int margin;
+    longint start;
+    longint idle_at;
+
+    // channels four entries apart
+    group.delete();
+    for (int channel = 1; channel < 8; channel++) begin
+      shift = ((4 * channel + sb.served_writes[0] - sb.served_writes[channel]) % 32 + 32) % 32;
+      for (int count = 0; count < shift; count++) group.push_back(request_to(channel, 1'b1));
+    end
+    traffic::enqueue_requests(group);
+    drain(3000);
+
+    places = '0;
+    margin = 1000;
+    for (int round = 0; round < 4; round++) begin
+      set_ready_all(READY_LOW);
+      for (int channel = 0; channel < 8; channel++) begin
+        place = sb.served_writes[channel] % 32;
+        if (places[place]) fail($sformatf("round %0d: channel %0d fills its match table from place %0d a second time", round, channel, place));
+        places[place] = 1'b1;
+        served[channel] = sb.served[channel];
+        sent_at[channel] = -1;
+        taken_at[channel] = -1;
+        group.delete();
+        repeat (4) group.push_back(request_to(channel, 1'b0));
+        repeat (32) group.push_back(request_to(channel, 1'b1));
+        last_fill[channel] = group[$];
+        group.push_back(request_to(channel, 1'b0));
+        group.push_back(request_to(channel, 1'b1));
+        traffic::enqueue_requests(group);
+      end
+
+      // A stalled controller still takes a transfer after 60 cycles, and a write leaves the table only
+      // at its second transfer. The last write is queued nine cycles after its flit and taken into the
+      // table a few ch_clk cycles later, so the table has filled if the first transfer came 24 cycles
+      // after that flit or later.
+      start = cycle;
+      idle_at = -1;
+      while (cycle - start < 3000) begin
+        @(posedge core_clk);
+        foreach (last_fill[channel]) begin
+          if (sent_at[channel] < 0 && last_fill[channel].committed) sent_at[channel] = cycle;
+          if (taken_at[channel] < 0 && sb.served[channel] != served[channel]) taken_at[channel] = cycle;
+        end
+        if (idle_at < 0 && link_idle && cycle - start > 2) idle_at = cycle;
+        if (idle_at >= 0 && cycle - idle_at >= 40) break;
+      end
+      foreach (sent_at[channel]) begin
+        if (sent_at[channel] < 0) fail($sformatf("round %0d: the writes for channel %0d never left the link", round, channel));
+        else if (taken_at[channel] >= 0 && taken_at[channel] - sent_at[channel] < 24)
+          fail($sformatf("round %0d: controller %0d took a transfer %0d cycles after its last write left the link, before its match table could fill",
+                         round, channel, taken_at[channel] - sent_at[channel]));
+        else if (taken_at[channel] >= 0 && taken_at[channel] - sent_at[channel] < margin)
+          margin = int'(taken_at[channel] - sent_at[channel]);
+      end
+      set_ready_all(READY_ALWAYS);
+      drain(3000);
+    end
+    if (places != '1) fail($sformatf("full match tables started from places %08x only", places));
+    $display("match tables filled from all 32 places, the first stalled transfer taken at least %0d cycles after the last write left the link",
+             margin);
+  endtask
+
   // every match-table entry holds a write with a read of its location behind it, then staging fills up
   task automatic test_partition_limits();
     request group[$];
@@ -1416,6 +1494,8 @@ module hdm_test (
       mc_ready_mode[channel] = READY_ALWAYS;
       drain(3000);
     end
+
+    fill_match_tables();
     check_counters();
   endtask
 
