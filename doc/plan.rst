@@ -1278,7 +1278,9 @@ models.
    * - test=partition_limits
      - Write-then-read pairs of one line through all 32 match-table
        entries, every staging line filled behind stalled controllers, 128
-       requests taken by each stalled channel in turn
+       requests taken by each stalled channel in turn, the match table
+       filled with 32 writes behind reads in the output slice, its oldest
+       write in each entry in turn
      -
    * - test=review
      - Mover spacing, data credits of missed and dropped writes, a closed
