@@ -50,9 +50,33 @@ All runs on ``main`` with B7, CPUs 0 to 7 and 12 to 14.
      - pass, 4,391 refills
      - pass, 4,397 refills
 
-The new survivor in the control-logic draw is the match table's entry clock gate with
+The new survivor in the control-logic draw was the match table's entry clock gate with
 its insert term stuck at 1 (entry 5). By reading of the RTL it loads an entry only while
 the table is full, where the entry at the tail is also the oldest, and no run of the bench
-fills the table. It stays listed until a test reaches that state.
+filled the table. ``test=partition_limits`` now ends with four rounds in which every
+stalled partition takes four reads into its issue path and output slice, then 32 writes
+that fill its table, a read that waits at the queue head and a 33rd write held for its
+staging credit. The channels start four entries apart and each round moves the head by
+one, so a full table's oldest write sits once in each of the 32 entries, and the phase
+fails unless it saw every entry so. The test fails on that mutant made by hand at
+entries 5, 0 and 17 and passes on the RTL. The run then takes 7.0 us of simulated time
+instead of 4.5 us.
+
+.. list-table:: Partition mutants with the extended test (``signoff run
+   signoff/hdm_channel.toml --only design,bench,mutants -j 3``, CPUs 12 to 14)
+   :header-rows: 1
+
+   * - Draw
+     - B7, bench before
+     - B7, bench extended
+   * - All modules
+     - 27 of 30
+     - 27 of 30
+   * - Control logic
+     - 18 of 20
+     - 19 of 20
+
+The three survivors of the whole draw and the one of the control draw are those
+explained in record B3.
 
 The partition and the top are built again from synthesis with B7 (runs P6 and T19).

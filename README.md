@@ -180,10 +180,11 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   seeds 1 to 3). It also shows that the 64 request credits keep at most 64 of the
   write buffer's 512 lines in use, so its handling of a bank without a free line cannot
   be reached from the ports, and mutants there survive.
-- With B7 one more mutant survives in the partition's control-logic draw (18 of 20
+- With B7 one more mutant survived in the partition's control-logic draw (18 of 20
   killed, 19 of 20 before): the match table's entry clock gate enabled without an
-  insert. It survives every run of the bench; by reading of the RTL it alters an entry
-  only while the table is full.
+  insert, which alters an entry only while the table is full. `test=partition_limits`
+  now fills each partition's table behind reads held in its output slice, with the
+  oldest write in each of the 32 entries in turn, and kills it (19 of 20, record B7).
 - Four mutants survive at the top and three in the partition's draw, each explained in
   record B3. The data mover's spacing of one line a partition every two core cycles has
   no check, since the bench may not reach inside the design.
