@@ -310,6 +310,16 @@ the stage was not reached.
      - 7,425 after eight passes
      - 109,887 cells, SLVT 15.6%, utilization 60.4%
 
+   * - P6
+     - hdm_channel
+     - B7 from synthesis with main's flow, 8 threads; routed, ECO, GDS and views
+     - +79.5 (SS, sign-off)
+     - 0
+     - -9.3 at FF in shift, one endpoint (sign-off)
+     - \-
+     - 0 after routing, 0 after the ECO
+     - 2,993 um2 of cells, 2,374 hold buffers (8.13%)
+
    * - R9
      - hdm_channel
      - static drop on the routed layout of P2, 4.24 mV (0.67%) on VDD and 4.09 mV
@@ -354,3 +364,4 @@ Records
 - `P5: partition tree and ECO routing (unfinished) <p5_channel_route.rst>`_
 - `T18: the row-write top routed <t18_top_route.rst>`_
 - `B7: staging lines freed at the output slice <b7_staging_free.rst>`_
+- `P6: partition with B7, routed to GDS <p6_channel_b7.rst>`_

@@ -104,5 +104,5 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # one-bit states of the reset handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["handshake.ch_down", "handshake.core_state", "request_queue.read_pointer.gray", "request_queue.write_pointer.gray", "staging.read_pointer.gray", "staging.write_pointer.gray"]
+from = ["handshake.ch_down", "handshake.core_state", "request_queue.read_pointer.gray", "request_queue.write_pointer.gray", "staging.freed_pointer.gray", "staging.write_pointer.gray"]
 reason = "Gray-coded queue pointers and the reset handshake's one-bit states, each through a two-flop synchronizer"
