@@ -91,7 +91,9 @@ utl::report [format "cfg_clk after the tree: %.1f ps at the registers, slow corn
 # behind each clock mux, on its output net ahead of the tree, until the mean arrival at the slow corner
 # is reached, so that scan_clk, which the muxes select in shift mode, gets the same delay. Ahead of the
 # muxes, on the port nets, they left T17b's cfg_clk registers 490 ps ahead of the core_clk registers in
-# shift mode, and shift hold 340.5 ps short at SS on the paths between them.
+# shift mode, and shift hold 340.5 ps short at SS on the paths between them. The first buffer also
+# unloads the mux, so its step understates the next ones', and a batch takes at most four (T19's first
+# try put 18 in one batch and overshot cfg_clk's target by 109 ps).
 proc delay_clock {clock target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -101,7 +103,7 @@ proc delay_clock {clock target} {
   set count 0
   set step 0.0
   while {[set arrival [mean_clock_arrival $clock slow]] < $target - 5.0 && $count < 60} {
-    set batch [expr {$step > 0 ? max(1, int(($target - $arrival) / $step)) : 1}]
+    set batch [expr {$step > 0 ? max(1, min(4, int(($target - $arrival) / $step))) : 1}]
     for {set index 0} {$index < $batch} {incr index} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
         -location $location -buffer_name ${clock}_delay_$count
