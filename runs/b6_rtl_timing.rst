@@ -184,6 +184,68 @@ read setup -311.8 ps at SS on 5,123 of 35,051 endpoints, from ``queue_read`` to
 registers into the decoder's shift select registers; and 100 pins over the slew limit
 at SS (T18: 160). T17b has had no hold repair.
 
+Whole sign-off of T17b
+----------------------
+
+The whole sign-off then ran on T17b's final layout from a worktree of ``main`` at the
+merge (B6's RTL, bench and configuration), whose build folder links T17b's top build and
+a copy of P3's partition build (``signoff run signoff/anantapur_hdm.toml --record -j 3``,
+CPUs 8 to 11, run ``t17b_whole``, 3 hours). It ended SIGNOFF FAIL with 20 checks passed.
+
+.. list-table:: Whole sign-off, T18 (B5) and T17b (B6), both as routed without hold repair
+   :header-rows: 1
+
+   * - Check
+     - T18
+     - T17b
+   * - size
+     - 81,739 cells
+     - 84,207 cells
+   * - slack, setup at SS
+     - -334.3 ps
+     - -311.8 ps on 5,123 endpoints
+   * - slack, hold in func and in shift
+     - -240.5 ps at FF, -264.1 ps at SS
+     - -192.2 ps at SS (controller inputs), -131.3 ps at FF; -340.5 ps at SS in shift
+   * - clocks
+     - port skew 55.2 ps, clock-pin slew 285.4 ps on 713 pins
+     - port skew 68.1 ps on 88 registers, clock-pin slew 94.7 ps on 551 pins
+   * - electrical, signal slew at SS
+     - 160 pins
+     - 100 pins
+   * - routing
+     - 7,415 markers
+     - 968 markers (306 shorts)
+   * - drc
+     - 12 rules, 582 markers
+     - 8 rules, 77 markers
+   * - lvs
+     - 268 shorts
+     - 90 shorts
+   * - ir
+     - pass
+     - error: no feed point on a strap
+   * - power
+     - 432.2 mW
+     - 431.6 mW
+
+The ir check stopped because the configuration's feed points had been written from T18's
+power grid, and T17b's die is 3.0 um wider (373.2 um), which moves the M9 straps. The points are
+now written from T19's grid. Almost every routing, DRC and LVS marker lies at the bus
+register's gap (x 264 to 295 um), and 40 routing markers lie inside the request
+buffer's fence near (51, 162) um.
+
+The own checks ran on the same layout from the same worktree: ``make four-state``
+passes on the netlist, ``make scan-shift`` passes (19 chains, 20,449 shifts), ``make
+slvt-share`` passes (12.6% of 111,549 cells) and ``make floorplan-widths`` passes (11.61
+um channels). ``make flat-timing`` (with ``TOP_SPEF`` naming the route stage's SPEF)
+fails: setup -311.8 ps at SS and hold -75.9 ps at FF on core_clk, core_clk 697.4 ps at
+SS with 142.7 ps of skew over both levels, ch_clk 96.5 ps of skew. Flat hold on every
+ch_clk is +5.0 ps at FF, where sign-off's top run reads -192.2 ps at the controller
+inputs, since it counts their budgets from the bare ch_clk edge. ``make hold-record``
+(with ``SPEF`` naming the same file) fails on the misses before any repair, with hold
+buffers at 2.83% of the cell area.
+
 Open
 ----
 
