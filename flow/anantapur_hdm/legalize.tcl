@@ -8,6 +8,26 @@ source $::env(SET_RC_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# bus register strips
+# The bus register's gap keeps its rows at the strips' heights through global placement, which diverged
+# without them, and is blocked there now, so that legalization moves those cells beside the macros and the
+# gap's strips carry wires alone, as the pairs' strips do. In T17b the gap's strips held 356 cells, and 928
+# of its 968 routing markers lay at the gap, most of them in its strips and at the macro corners facing it.
+set gap [lindex [[$block findRegion bus_register] getBoundaries] 0]
+set ram_y0 [$gap yMax]
+set ram_y1 [$gap yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        set ram_y0 [expr {min($ram_y0, [[$inst getBBox] yMin])}]
+        set ram_y1 [expr {max($ram_y1, [[$inst getBBox] yMax])}]
+    }
+}
+odb::dbBlockage_create $block [$gap xMin] [$gap yMin] [$gap xMax] $ram_y0
+odb::dbBlockage_create $block [$gap xMin] $ram_y1 [$gap xMax] [$gap yMax]
+utl::report [format "bus register strips blocked: x %.2f to %.2f um, y %.2f to %.2f and %.2f to %.2f um" \
+    [expr {[$gap xMin] / double($dbu)}] [expr {[$gap xMax] / double($dbu)}] [expr {[$gap yMin] / double($dbu)}] \
+    [expr {$ram_y0 / double($dbu)}] [expr {$ram_y1 / double($dbu)}] [expr {[$gap yMax] / double($dbu)}]]
+
 # legalization
 if {[catch legalize_cells message]} {
     # the cells left where the global placer put them are listed for reading, with the database as it stands
