@@ -10,9 +10,36 @@ set dbu [$block getDbUnitsPerMicron]
 
 # bus register strips
 # The bus register's gap keeps its rows at the strips' heights through global placement, which diverged
-# without them, and is blocked there now, so that legalization moves those cells beside the macros and the
-# gap's strips carry wires alone, as the pairs' strips do. In T17b the gap's strips held 356 cells, and 928
-# of its 968 routing markers lay at the gap, most of them in its strips and at the macro corners facing it.
+# without them, and loses them now, with their tap cells, so that legalization moves those cells beside the
+# macros and the gap's strips carry wires alone, as the pairs' strips do. In T17b the gap's strips held 356
+# cells, and 928 of its 968 routing markers lay at the gap, most of them in its strips and at the macro
+# corners facing it. A placement blockage there left the tap cells off every row (DPL-0004).
+proc clear_strip {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} continue
+        if {[$box xMin] < $x0 || [$box xMax] > $x1} {
+            utl::error FLW 950 "row [$row getName] reaches past the bus register's gap"
+        }
+        lappend rows $row [$box xMin] [$box yMin] [$box xMax]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} continue
+        set cell [$inst getBBox]
+        foreach {row row_x0 row_y row_x1} $rows {
+            if {[$cell yMin] == $row_y && [$cell xMin] >= $row_x0 && [$cell xMax] <= $row_x1} {
+                odb::dbInst_destroy $inst
+                break
+            }
+        }
+    }
+    foreach {row row_x0 row_y row_x1} $rows {
+        odb::dbRow_destroy $row
+    }
+}
+
 set gap [lindex [[$block findRegion bus_register] getBoundaries] 0]
 set ram_y0 [$gap yMax]
 set ram_y1 [$gap yMin]
@@ -22,9 +49,9 @@ foreach inst [$block getInsts] {
         set ram_y1 [expr {max($ram_y1, [[$inst getBBox] yMax])}]
     }
 }
-odb::dbBlockage_create $block [$gap xMin] [$gap yMin] [$gap xMax] $ram_y0
-odb::dbBlockage_create $block [$gap xMin] $ram_y1 [$gap xMax] [$gap yMax]
-utl::report [format "bus register strips blocked: x %.2f to %.2f um, y %.2f to %.2f and %.2f to %.2f um" \
+clear_strip [$gap xMin] [$gap yMin] [$gap xMax] $ram_y0
+clear_strip [$gap xMin] $ram_y1 [$gap xMax] [$gap yMax]
+utl::report [format "bus register strips cleared: x %.2f to %.2f um, y %.2f to %.2f and %.2f to %.2f um" \
     [expr {[$gap xMin] / double($dbu)}] [expr {[$gap xMax] / double($dbu)}] [expr {[$gap yMin] / double($dbu)}] \
     [expr {$ram_y0 / double($dbu)}] [expr {$ram_y1 / double($dbu)}] [expr {[$gap yMax] / double($dbu)}]]
 
