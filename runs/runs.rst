@@ -365,3 +365,4 @@ Records
 - `T18: the row-write top routed <t18_top_route.rst>`_
 - `B7: staging lines freed at the output slice <b7_staging_free.rst>`_
 - `P6: partition with B7, routed to GDS <p6_channel_b7.rst>`_
+- `T19: top with B7 and P6 <t19_top_b7.rst>`_
