@@ -25,8 +25,10 @@ is frozen, with four changes made since (section RTL freeze below).
   -340.5 ps), clocks, electrical slew (100 pins), routing (968 markers), DRC (8 rules,
   77 markers), LVS (90 shorts) and levels are open. Every miss is under its row in
   `signoff/pending`, and the run's figures are in `runs/signoff.csv`.
-- T19, the top with B7 against P6's views, with the clock delay behind the clock muxes
-  and setup repair after the tree, is being built (record T19). It is placed at -7.0 ps.
+- T19, the top with B7 against P6's views, is built with three flow changes from T17b's
+  reports: the clock delay behind the clock muxes, setup repair after the tree, and the
+  bus register gap's strips cleared of cells (record T19). It is placed at -7.0 ps and
+  has not yet been routed.
 - The top's routing and DRC markers lie almost all at the bus register's gap, where
   detailed routing does not finish. Its setup misses come from the request buffer's
   dispatch select and from the skew between the register tree and the gated trees.
@@ -69,7 +71,8 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   passes leave 964 router violations; sign-off's routing check reads 968 markers (306
   shorts), 928 of them at the gap (x 264 to 295 um) and 40 inside the request buffer's
   fence, and its DRC markers and LVS shorts come from the same unfinished work (record
-  B6). T18, with B5, left 7,425. The ECO's router stopped twice in T14 on pins without an
+  B6). T18, with B5, left 7,425. From T19 on, legalization clears the gap's strips of
+  cells, as the pairs' strips are (record T19). The ECO's router stopped twice in T14 on pins without an
   access point (DRT-1231); the ECO stage now lists such a pin and starts again, and the
   cause has not been found (record "T14 ECO: hold repair on the routed top").
 - T17b has had no hold repair; the ECO stage (`make top-eco`) repairs hold on the routed
