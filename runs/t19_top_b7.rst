@@ -81,3 +81,33 @@ off every row (DPL-0004), so the stage removes the rows and their tap cells inst
 Legalization then passed with the same setup (-7.0 ps), HPWL 1,690,652 um, and the bus
 register region at 40.6% of its remaining rows. Its cells are drawn in
 ``anantapur_hdm_t19_placed.png``: the gap holds cells only beside the macros.
+
+The repair stage, now with setup repair after the electrical repair, took 18 minutes
+and left setup at -106.3 ps on 35 endpoints (TNS -838.2 ps), from 1,042 endpoints at
+-294.4 ps after the tree (T17b after its repair stage: -166.8 ps on 1,095). The worst
+paths now start at the link inputs (``lnk_flit_valid`` into the link receiver's port
+clock gate, and ``lnk_flit_sof`` into its header registers at about -55 ps), whose budget
+counts from a register at the mean arrival while the gate is clocked near the tree's
+root. Hold at SS is -15.2 ps on 311 endpoints, which the route stages and the ECO repair.
+
+.. list-table:: After the repair stage, slow corner (``5_repair_*``)
+   :header-rows: 1
+
+   * - Figure
+     - T17b
+     - T19
+   * - Setup WNS, TNS, failing endpoints
+     - -166.8 ps, -40,481.6 ps, 1,095
+     - -106.3 ps, -838.2 ps, 35
+   * - Cells, SLVT share, utilization
+     - 111,118, 12.6%, 59.8%
+     - 111,456, 14.2%, 59.7%
+
+A defect of the tree stage's change shows in T19's database: only cfg_clk's 15 delay
+buffers sit behind its mux. The tree builder's clock-net repair had put a buffer on the
+core_clk port net (``u_core_clock_mux/wire37402``), and the stage takes the first cell on
+the port net for the mux, so core_clk's one delay buffer (about 40 ps) went in behind that
+buffer, ahead of the mux. In shift mode the core_clk registers therefore lose those 40 ps
+against the cfg_clk registers. The stage should walk from the port through buffers to
+the mux; the change is left for the next tree, so that T19's saved stages stay those of
+the committed flow.

@@ -27,8 +27,11 @@ is frozen, with four changes made since (section RTL freeze below).
   `signoff/pending`, and the run's figures are in `runs/signoff.csv`.
 - T19, the top with B7 against P6's views, is built with three flow changes from T17b's
   reports: the clock delay behind the clock muxes, setup repair after the tree, and the
-  bus register gap's strips cleared of cells (record T19). It is placed at -7.0 ps and
-  has not yet been routed.
+  bus register gap's strips cleared of cells (record T19). It is placed at -7.0 ps, and
+  after its tree and repair stage misses setup by 106.3 ps on 35 endpoints (T17b: 166.8
+  ps on 1,095); it has not yet been routed. Only cfg_clk's delay went behind its mux:
+  core_clk's one delay buffer went in ahead of its mux, behind a buffer that the tree
+  builder had put on the port net, which the stage took for the mux (record T19).
 - The top's routing and DRC markers lie almost all at the bus register's gap, where
   detailed routing does not finish. Its setup misses come from the request buffer's
   dispatch select and from the skew between the register tree and the gated trees.
