@@ -111,3 +111,16 @@ buffer, ahead of the mux. In shift mode the core_clk registers therefore lose th
 against the cfg_clk registers. The stage should walk from the port through buffers to
 the mux; the change is left for the next tree, so that T19's saved stages stay those of
 the committed flow.
+
+Global route
+------------
+
+The global-route stage routed T19 with an overflow of 12 tiles by area (router total
+102, T17b: 3 and 70), all horizontal and all beside the write buffer near x 270 to 291
+um, at y 150 to 170 and 220 to 227 um: the tiles east of the gap, where the cells taken
+out of the strips now sit beside the macros and where the helper's analysis found M6,
+the only east-west layer there, at 90% in T17b. That is under the stage's limit of 500,
+and the stage went on to its electrical and hold repair on global-route parasitics,
+which had not finished when the run was stopped at the end of the session. The stage
+writes its database only at its end, so it runs again from the repair stage's database,
+and detailed routing, the ECO, the final stage and sign-off follow.
