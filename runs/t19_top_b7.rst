@@ -120,7 +120,27 @@ The global-route stage routed T19 with an overflow of 12 tiles by area (router t
 um, at y 150 to 170 and 220 to 227 um: the tiles east of the gap, where the cells taken
 out of the strips now sit beside the macros and where the helper's analysis found M6,
 the only east-west layer there, at 90% in T17b. That is under the stage's limit of 500,
-and the stage went on to its electrical and hold repair on global-route parasitics,
-which had not finished when the run was stopped at the end of the session. The stage
-writes its database only at its end, so it runs again from the repair stage's database,
-and detailed routing, the ECO, the final stage and sign-off follow.
+and the stage went on to its electrical repair on global-route parasitics (1,433 slew
+misses, 434 buffers) and wrote ``6_grt.odb`` after 48 minutes.
+
+.. list-table:: At global route, global-route parasitics (``6_grt_timing.rpt``)
+   :header-rows: 1
+
+   * - Figure
+     - T17b
+     - T19
+   * - Overflow by area (router total)
+     - 3 (70)
+     - 12 (102)
+   * - Setup WNS at SS, failing endpoints
+     - -242.0 ps, 2,768
+     - -104.4 ps, 643
+   * - Hold WNS at SS and FF
+     - -64.5 ps, -73.2 ps
+     - -52.6 ps, -70.1 ps
+   * - Hold buffers
+     - not read
+     - 2.86% of the cell area
+
+Detailed routing, the hold ECO, the final stage and sign-off are still to run
+(``make top-route``, ``make top-eco``, ``make top-final``).

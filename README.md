@@ -30,7 +30,8 @@ is frozen, with four changes made since (section RTL freeze below).
   bus register gap's strips cleared of cells (record T19). It is placed at -7.0 ps, and
   after its tree and repair stage misses setup by 106.3 ps on 35 endpoints (T17b: 166.8
   ps on 1,095). Its global route overflows by 12 tiles beside the write buffer east of
-  the gap (T17b: 3), and it has not yet been routed. Only cfg_clk's delay went behind its mux:
+  the gap (T17b: 3), with setup at -104.4 ps on 643 endpoints and hold at -70.1 ps at FF
+  on global-route parasitics (T17b: -242.0 ps and -73.2 ps); it has not yet been routed. Only cfg_clk's delay went behind its mux:
   core_clk's one delay buffer went in ahead of its mux, behind a buffer that the tree
   builder had put on the port net, which the stage took for the mux (record T19).
 - The top's routing and DRC markers lie almost all at the bus register's gap, where
