@@ -87,10 +87,11 @@ check marked not run yet has no result.
        sent, and the next transfer completed the old write with the wrong
        data, which per-half check bits cannot detect.
      - serious
-     - On a core reset the channel side stops popping, finishes the transfer
-       in progress (both halves of a write and any transfer already offered)
-       and then clears. The reset handshake keeps ``chan_up`` low until this
-       is done, relying on the controller's 64-cycle acceptance bound.
+     - On a core reset the channel side stops popping and issuing, completes
+       every transfer already issued (the one offered and up to three
+       requests behind it, with both halves of each write) and then clears.
+       The reset handshake keeps ``chan_up`` low until this is done, relying
+       on the controller's 64-cycle acceptance bound.
      - test=reset_write, a core reset stepped cycle by cycle across the
        offer of a write with ``mc_ready`` high, and every second cycle with
        the controller stalled. ``make model``, partition reset run (passes,
@@ -111,8 +112,9 @@ check marked not run yet has no result.
      - Five reads of a flit for one channel, about a third of random 16-read
        flits, or three writes for one channel, were queued at E10 or E11.
      - serious
-     - With R1 the k-th request for a channel is queued at E(4+k). An
-       uncontended flit is defined and the figures beyond it are listed.
+     - With R1 the k-th request for a channel is queued at E(4+k), or at
+       E(5+k) when the channel's requests are in beat 3. An uncontended flit
+       is defined and the figures beyond it are listed.
      - test=latency, 9 cycles against at most 9, taken from the flit's last
        request credit because no port shows the queue write
    * - R8

@@ -33,7 +33,8 @@ Clocks
    * - ``ch_clk0`` to ``ch_clk7``
      - 800 MHz
      - From the memory PLL through controller N, the clock of the
-       controller's port. Asynchronous to the other clocks.
+       controller's port. Asynchronous to the other clocks. The reset
+       handshake holds for any ch_clk from 500 MHz to 1 GHz.
    * - ``scan_clk``
      - 100 MHz
      - Shift mode only
@@ -67,14 +68,14 @@ Resets
      - Asserted and released synchronously to ch_clkN, together with the
        reset of controller N
 
-The resets are independent and may be applied in any order, alone or
-together. At power-up all three kinds are asserted together. Traffic should
-start only after the decoders are committed and STATUS[7:0] reads 0xFF,
-because the channels stay closed for about 28 core cycles after a core
-reset, and requests dispatched to a closed channel are answered on the miss
-port with ``lnk_miss_error`` 1. A channel or core reset loses the requests
-already queued in the affected partitions without a response, so the host
-must recover them by a timeout.
+The resets are independent and may be applied in any order, alone or together.
+At power-up all three kinds are asserted together. Traffic should start only
+after the decoders are committed and STATUS[7:0] reads 0xFF, because the
+channels stay closed for about 28 core cycles after a core reset with idle
+controllers, and requests dispatched to a closed channel are answered on the
+miss port with ``lnk_miss_error`` 1. A channel or core reset loses the
+requests already queued in the affected partitions without a response, so the
+host must recover them by a timeout.
 
 Link layer obligations
 ======================
@@ -93,8 +94,11 @@ Controller obligations
 
 Each controller must accept an offered transfer within 64 ch_clk cycles,
 take the two halves of a write as one write in the order accepted, check
-``mcN_wecc`` on each half, and be reset with ``ch_rst_nN``. The 64-cycle bound
-sets how long a core reset's drain can take before the channel reopens.
+``mcN_wecc`` on each half, and be reset with ``ch_rst_nN``. A core reset's
+drain completes every transfer already issued, which is the one offered and up
+to three requests behind it, with both halves of each write. It takes up to
+five transfers, each within the 64-cycle bound, and this sets how long the
+channel stays closed.
 
 Configuration
 =============

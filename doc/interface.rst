@@ -39,7 +39,8 @@ Top ports
      - in
      - 1 each
      -
-     - 800 MHz clock of channel N, asynchronous to the others
+     - 800 MHz clock of channel N, asynchronous to the others. The reset
+       handshake holds for any ch_clk from 500 MHz to 1 GHz.
    * - ``scan_clk``
      - in
      - 1
@@ -90,8 +91,9 @@ Top ports
      - out
      - 1
      - core_clk
-     - Block out of reset and accepting beats. Low during a core reset and
-       for four cycles after it. While it is high, beats are not refused.
+     - Block out of reset and accepting beats. Low during a core reset, and
+       rises at the fifth core_clk edge that samples ``core_rst_n`` high.
+       While it is high, beats are not refused.
    * - ``lnk_flit_valid``
      - in
      - 1
@@ -424,7 +426,8 @@ WRITE_AGE_LIMIT (64) are fixed in the partition.
 
 The top has at most 128 requests and 32 write lines of one partition
 outstanding against its credits. The n-th line with ``wd_valid`` belongs to
-the n-th write sent on ``req_*``.
+the n-th write sent on ``req_*`` and may come in the cycle of that request or
+later.
 
 Registers
 =========
@@ -465,7 +468,9 @@ fields of DEC_CTRL act only in a write with ``s_axil_wstrb[1]`` set.
      - STATUS
      - RO
      - 0
-     - [7:0] ``chan_up`` of each channel, [8] replay wait (WAIT state)
+     - [7:0] ``chan_up`` of each partition, [8] replay wait (WAIT state).
+       The top opens channel N 8 core cycles after bit N rises, before a
+       flit sent after the read can reach it.
    * - 0x010
      - FLITS_COMMITTED
      - RO
@@ -605,17 +610,21 @@ with error 1.
      - No handshake. ``bvalid`` and ``rvalid`` low.
      - Not affected. STATUS[N] reads 0.
    * - ``mcN_*``
-     - The transfer in progress completes (both halves of a write and any
-       transfer offered), then ``mcN_valid`` stays low until N opens and is
-       sent a request
+     - Every transfer already issued completes (the one offered and up to
+       three requests behind it, with both halves of each write), then
+       ``mcN_valid`` stays low until N opens and is sent a request
      - Not affected
      - ``mcN_valid`` low from the second ch_clk edge of the reset until N
        opens and is sent a request
    * - Partition ``req_*``, ``wd_*``
-     - ``chan_up`` low. Requests and lines that still arrive are discarded,
-       and each request pulses ``req_drop``.
+     - ``chan_up`` low. A request that the top's dispatch register presents
+       in the first cycle of the reset is written into the queue, then
+       issued before the drain or cleared by the handshake. Requests
+       presented while the partition's registered reset is low are ignored.
+       Neither pulses ``req_drop``. Lines that still arrive are discarded.
      - Not affected
-     - As for a core reset, in partition N only
+     - ``chan_up`` low in partition N. Requests and lines that still arrive
+       are discarded, and each request pulses ``req_drop``.
 
 Meeting points
 ==============
@@ -652,8 +661,9 @@ the channel is a function of the line.
        whatever the line address and mode. One line decomposed under two
        modes reaches two locations, whose order is free.
    * - Many requests of one flit for one channel
-     - Queued one a cycle in request order, the m-th at E(4+m) (the
-       specification, section Pipeline and latency)
+     - Queued one a cycle in request order, the m-th at E(4+m), or at
+       E(5+m) when the channel's requests are in beat 3 (the specification,
+       section Pipeline and latency)
    * - Two requests with one tag
      - No check. Each is handled alone.
    * - Data beat and mover read on one write-buffer bank in one cycle
@@ -683,7 +693,8 @@ the channel is a function of the line.
      - One of these, and only one: accepted on ``mcN``, sent on the miss
        port with error 1, discarded with ``req_drop`` (counted in
        DISCARDS), or lost from the partition's queue when the handshake
-       clears it
+       clears it. A write lost to a reset is not performed, and a later read
+       of its location returns the data from before it.
    * - Credits of one partition
      - At most 128 queue entries and 32 staging lines outstanding. Credits
        are set again to 128 and 32 when the channel reopens.

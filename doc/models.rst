@@ -164,8 +164,8 @@ state may be stuck or only repeat itself. In the reset run the clock ratio
 counters change on every edge, so a bound stands in for that check: once both
 resets have ended and no transfer is left, both sides must be running again
 within 48 ch_clk cycles. After a reset, reads are checked only on lines
-written since, because a write lost to the reset may or may not have reached
-the memory.
+written since, because a write in flight at the reset may or may not have
+reached the memory.
 
 The model leaves out the bank and row decomposition (a line address stands
 for rank, bank group, bank, row and column), SEC-DED, the two-line ingress

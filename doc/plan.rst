@@ -243,8 +243,8 @@ Their addresses are given in Ports and registers, section Registers.
      - Control and status, below
 
 A write of 1 to ``commit`` in DEC_CTRL of an uncommitted, unlocked decoder
-commits it when all of these hold, using the iw and ig values of that same
-write:
+commits it when all of these hold, using the iw and ig that DEC_CTRL holds
+after that write:
 
 * size is not 0
 * size is a multiple of the number of ways
@@ -257,10 +257,10 @@ stays 0 and error becomes 1.
 
 While a decoder is committed, writes to its DEC_BASE, DEC_SIZE and
 DEC_DPA_BASE and to the iw and ig fields are ignored. A write of 0 to
-``commit`` uncommits it and leaves error as it was. A write with ``lock`` 1
-sets lock when the decoder is committed after that write, so the write that
-commits may also lock. Once lock is set, writes to that decoder's four
-registers are ignored until a configuration reset, which uncommits all
+``commit`` uncommits it and leaves error, iw and ig as they were. A write with
+``lock`` 1 sets lock when the decoder is committed after that write, so the
+write that commits may also lock. Once lock is set, writes to that decoder's
+four registers are ignored until a configuration reset, which uncommits all
 decoders and clears their fields.
 
 Because the fields of a decoder can change only while it is uncommitted, a
@@ -363,10 +363,10 @@ differs only in the removed bit 10, reaches the same line.
 Pipeline and latency
 ====================
 
-Any beat is registered in the port registers at edge P0. At P1 it is
-unpacked, its requests are compared with the decoders, its CRC partial sum is
-formed and its entries or line are allocated. At P2 the interleave bits are
-removed, the channel is hashed and each decoded request is written into its
+Any beat is registered in the port registers at edge P0. At P1 it is unpacked,
+its requests are compared with the decoders, its CRC partial sum is formed and
+its entries or line are allocated. At P2 the interleave bits are removed and
+the channel is hashed, and at P3 each decoded request is written into its
 entry. In the table below, E0 is the core_clk edge at which beat 3 of a flit
 is registered at P0. The write line stages are the earliest, with the mover
 idle and its bank free.
@@ -386,15 +386,15 @@ idle and its bank free.
        entries and lines allocated
      -
    * - E2
-     - Interleave removal, DPA and hash, entries written, CRC compared,
-       sequence checked, commit or drop registered
+     - Interleave removal, DPA and hash, CRC compared, sequence checked,
+       commit or drop registered
      -
    * - E3
-     - Dispatch register loaded with the first request of each channel,
-       request credit returned
+     - Requests of beat 3 written in the request buffer, dispatch register
+       loaded with the first request of each channel
      - Write-buffer read of the dispatched write's line
    * - E4
-     - Partition input register
+     - Partition input register, request credit returned
      - Macro data registered
    * - E5
      - First request of each channel written in its request queue
@@ -410,18 +410,20 @@ idle and its bank free.
      - Staging write of bytes 32 to 63
 
 Requests of beats 0 to 2 are decoded before E2 and wait in the request buffer
-for the commit. Reads and writes take the same path to the request queue, so
-no request overtakes another of its channel on the way. A write's line
-follows on the bus, and the channel side issues the write only once the
-staging pointer shows its line, so the line is not on the latency path.
+for the commit. When all of a channel's requests are in beat 3, the first is
+loaded into the dispatch register at E4, and they run one edge later than the
+table shows. Reads and writes take the same path to the request queue, so no
+request overtakes another of its channel on the way. A write's line follows on
+the bus, and the channel side issues the write only once the staging pointer
+shows its line, so the line is not on the latency path.
 
 The latency target is nine core cycles from the last beat of a flit to its
 requests written in the channel queues, for an uncontended flit. A flit is
 uncontended when at most four of its requests go to any one channel, the
 partition has queue credits and, for a write, staging credits, and no earlier
 request of the same channel is still waiting. The m-th request of the flit for
-one channel is then queued at E(4+m), so an uncontended flit is queued by E8
-and E9 is the one spare stage.
+one channel is then queued at E(4+m), or at E(5+m) when the channel's
+requests are in beat 3, so an uncontended flit is queued by E9.
 
 .. list-table:: Queue time of the last request of a channel
    :header-rows: 1
@@ -431,8 +433,8 @@ and E9 is the one spare stage.
      - Queued at
      - Cycles after beat 3
    * - 1 to 4
-     - E5 to E8
-     - 5 to 8
+     - E5 to E8, or E6 to E9 when all are in beat 3
+     - 5 to 8, or 6 to 9
    * - 5
      - E9
      - 9
@@ -448,7 +450,8 @@ and E9 is the one spare stage.
 
 Each earlier request of the same channel still waiting at E3 delays the flit's
 requests for that channel by one cycle, and so does each cycle in which the
-channel has no queue credit.
+channel has no queue credit. A request that waits in the array reaches its
+head queue through the two refill ports and can leave later than this.
 
 Credits, commit and replay
 ==========================
@@ -462,14 +465,14 @@ request credits and 512 data credits. It spends one request credit for each
 Req or RwD header and one data credit for each data beat of a newly sent
 flit, and a replayed flit uses the credits of its first sending.
 
-A request credit returns on ``lnk_crd_req`` when the request is dispatched to
-its partition or leaves on the miss port, up to nine a cycle. A data credit
-returns on ``lnk_crd_data`` when the line of a committed write is freed, which
-happens when the line is read for the broadcast bus, when its RwD leaves on
-the miss port as a miss or a channel error, or when the mover discards it for
-a closed channel. These are at most one each a cycle, so up to three credits
-return in one cycle. A dropped flit frees its entries and lines and returns no
-credits, since its replay needs them again.
+A request credit returns on ``lnk_crd_req`` in the cycle after the request is
+dispatched to its partition or leaves on the miss port, up to nine a cycle. A
+data credit returns on ``lnk_crd_data`` when the line of a committed write is
+freed, which happens when the line is read for the broadcast bus, when its RwD
+leaves on the miss port as a miss or a channel error, or when the mover
+discards it for a closed channel. These are at most one each a cycle, so up to
+three credits return in one cycle. A dropped flit frees its entries and lines
+and returns no credits, since its replay needs them again.
 
 Entries and lines are allocated at P1 against the free counts. If the requests
 of a header beat do not all fit, none is taken, and a data beat that finds no
@@ -504,14 +507,18 @@ Replay
 ``flit_rx`` holds the expected sequence number, 0 after a core reset and
 incremented on each commit, and is in one of two states, RUN and WAIT.
 
-* In RUN, the first drop sends a one-cycle ``lnk_replay_req`` with
-  ``lnk_replay_seq`` set to the expected number, and ``flit_rx`` enters WAIT.
+* In RUN, the first drop sends a one-cycle ``lnk_replay_req``, registered
+  with the drop decision at E2, with ``lnk_replay_seq`` set to the expected
+  number, and ``flit_rx`` enters WAIT.
 * In WAIT, any flit other than a clean one that carries the expected number
   is dropped without a further request. A clean flit with the expected number
   commits and returns ``flit_rx`` to RUN.
-* In WAIT, a timer counts core cycles from entry. When it reaches
-  REPLAY_TIMEOUT, ``lnk_replay_req`` pulses again with the same number and
-  the timer restarts. REPLAY_TIMEOUT must exceed the link round trip.
+* In WAIT, a timer counts core cycles from entry and restarts at each
+  request. When it reaches or passes REPLAY_TIMEOUT, ``lnk_replay_req``
+  pulses again with the same number, and then every REPLAY_TIMEOUT cycles. A
+  write or a configuration reset may lower REPLAY_TIMEOUT below the running
+  count, and the request then comes at once. REPLAY_TIMEOUT must exceed the
+  link round trip.
 
 Values of REPLAY_TIMEOUT below 64 act as 64 and values above 960 as 960. The
 upper bound keeps sequence numbers from aliasing. A partner that sends back to
@@ -531,9 +538,10 @@ line address, mode and write-buffer line) in one data array, linked into a
 list for each channel and a miss list in request order. An entry is held until
 its flit is decided. Each cycle, each open channel with a queue credit, and
 for a write a staging credit, dispatches the oldest committed request of its
-list. The miss list sends its oldest committed request to the miss port, and
-requests of a closed channel leave there too, one request a cycle in all.
-Dispatch of a write pushes its channel and line onto the data mover.
+list once it is in the list's head queue. The miss list sends its oldest
+committed request to the miss port, and requests of a closed channel leave
+there too, one request a cycle in all. Dispatch of a write pushes its channel
+and line onto the data mover.
 
 Free entries reach allocation through a pool, a queue of up to eight entries
 that a find-first-four picker refills from the free map one cycle ahead. The
@@ -652,8 +660,9 @@ Channel close and reopen
 ========================
 
 ``chan_up`` is high while the partition's core side is open. While it is low
-the core side discards the requests and lines it receives, and ``req_drop``
-pulses once for each discarded request (DISCARDS counts them).
+outside a core reset, the core side discards the requests and lines it
+receives, and ``req_drop`` pulses once for each discarded request (DISCARDS
+counts them).
 
 The top closes channel N in the cycle it sees ``chan_up`` of partition N fall.
 While N is closed, nothing is dispatched to it, its credits are not counted,
@@ -682,21 +691,25 @@ Core reset
 
 A core reset alone clears the top's core_clk logic and the core sides of all
 partitions. Flits in flight, the request buffer, the write buffer, the mover,
-all credits and the counters are cleared, the expected sequence number
-becomes 0 and ``flit_rx`` enters RUN. ``lnk_flit_ready`` is low during the
-reset and for four core cycles after it, and the link partner starts again
-with 64 request and 512 data credits. The decoders, DECOMP_MODE and
-REPLAY_TIMEOUT keep their values.
+all credits and the counters are cleared, the expected sequence number becomes
+0 and ``flit_rx`` enters RUN. ``lnk_flit_ready`` is low during the reset and
+rises at the fifth core_clk edge that samples ``core_rst_n`` high, and the
+link partner starts again with 64 request and 512 data credits. The decoders,
+DECOMP_MODE and REPLAY_TIMEOUT keep their values.
 
-Each partition's core side enters DOWN, drops ``chan_up`` and starts the
-reset handshake. The channel side finishes the transfer in progress on its
-controller port, both halves of a write and any transfer already offered, and
-then clears its queue read pointers and match table. All channels are closed
-at the top after a core reset and open as described in Channel close and
-reopen, so requests dispatched in the first cycles after a core reset are
-answered with ``lnk_miss_error`` 1 until STATUS shows the channel up. A channel opens at the earliest 24 core cycles
-after the core reset ends (16 cycles closed and the top's 8), and with an
-idle controller the synchronizers of the handshake bring this to about 28.
+Each partition's core side enters DOWN, drops ``chan_up`` and starts the reset
+handshake. The channel side stops popping and issuing and completes every
+transfer already issued, which is the one offered on its controller port and
+up to three requests behind it (the output slice's second entry and the encode
+and issue stages), with both halves of each write. It then clears its queue
+read pointers and match table. The drain takes up to five transfers, each
+within the controller's 64 cycles, which sets the time the channel stays
+closed. All channels are closed at the top after a core reset and open as
+described in Channel close and reopen, so requests dispatched in the first
+cycles after a core reset are answered with ``lnk_miss_error`` 1 until STATUS
+shows the channel up. A channel opens at the earliest 24 core cycles after the
+core reset ends (16 cycles closed and the top's 8), and with an idle
+controller the synchronizers of the handshake bring this to about 28.
 
 Configuration reset
 -------------------
@@ -765,8 +778,9 @@ inverse of ``core_down``.
      - Pops and issues
      - Synchronized ``core_down`` is 1 (to DRAIN)
    * - DRAIN
-     - Stops popping, completes the transfer in progress, both halves of a
-       write and any transfer already offered
+     - Stops popping and issuing, completes every transfer already issued
+       (the one offered and up to three requests behind it), with both
+       halves of each write
      - Nothing left to complete (to DOWN)
    * - DOWN
      - ``ch_down`` 1, match table and issue state cleared. The read pointers
@@ -819,9 +833,9 @@ Read pointers cleared at once).
      - What it covers
    * - core_rst_n
      - 16 core_clk cycles
-     - Two reset registers (top and partition), the nine stages E0 to E8 so
+     - Two reset registers (top and partition), the ten stages E0 to E9 so
        that registers without reset are flushed while ``lnk_flit_ready`` is
-       low, and three cycles for the core-side synchronizers to settle (14)
+       low, and three cycles for the core-side synchronizers to settle (15)
    * - cfg_rst_n
      - 8 cfg_clk cycles
      - The reset register, the slave's address, data and response stages and
@@ -849,9 +863,9 @@ with a new header, so by Little's law 64 entries hold four a cycle while this
 loop is at most 64 / 4 = 16 core cycles. The workload's link model reuses a
 credit 4 cycles after its return. A request waits on average 4.5 cycles from
 its beat to the commit and dispatch, and about one cycle more behind other
-requests of its channel (16 random reads over eight channels), so with the
-4 cycles of reuse and one cycle into the port registers the loop is about 11
-cycles, within the 16.
+requests of its channel (16 random reads over eight channels). With the
+cycle from dispatch to the credit, the 4 cycles of reuse and one cycle into
+the port registers the loop is about 12 cycles, within the 16.
 
 The sustained read rate is bounded by the link's response path, one 64-byte
 read a ns at 64 GB/s, and 64 credits hold that rate for a credit loop of up to
@@ -887,7 +901,8 @@ Clocks and modes
    * - ch_clk0 to ch_clk7
      - 1.250 ns
      - Memory PLL through controller N, outer edge of partition N,
-       asynchronous to the other clocks
+       asynchronous to the other clocks. The reset handshake holds for any
+       ch_clk from 500 MHz to 1 GHz.
      - Channel side of partition N, 350 ps insertion and 80 ps skew
    * - scan_clk
      - 10.000 ns
@@ -1242,7 +1257,7 @@ models.
      - req_per_kcycle, at least 3,960, measured 4,000
    * - test=latency
      - Uncontended flits of reads, writes and both, four requests to one
-       channel
+       channel, and the worst uncontended flit
      - flit_latency_cycles, at most 9, measured 9
    * - test=sustained
      - Credit loop of 64 cycles
@@ -1291,9 +1306,13 @@ Run B1 made the first eleven runs in 26.9 to 28.6 s of CPU, with 99.4% of
 lines and 99.0% of branches covered and 27 of 30 mutants killed (19 of 20 in
 control logic). Run B3 made all twelve in 14.0 s at the top and 17.8 s for the
 partition's draw, with 27 of 30 of the partition's mutants killed (19 of 20 in
-control logic). No port shows the cycle in which a request is written into a channel
-queue, so the latency figure is the arrival of the flit's last request credit
-plus the two stages from the dispatch register to the queue write.
+control logic). No port shows the cycle in which a request is written into a
+channel queue, so the latency figure is the arrival of the flit's last request
+credit plus one cycle, since the credit comes a cycle after the dispatch
+register is loaded and the queue write two cycles after it. test=latency
+builds the worst uncontended flit, with four reads each to channels 0, 1 and 2
+in beats 0 to 2 and four reads to channel 5 in beat 3. Its queues are written
+at E5 to E8 and E6 to E9, and its last credit comes at E8, so the figure is 9.
 
 The bench takes at most twelve runs, so the testbench's thirteenth test,
 ``test=held_writes``, runs as an own check (``make held-writes``, seeds 1 to
