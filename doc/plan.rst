@@ -1265,7 +1265,8 @@ models.
    * - test=crc_replay
      - Each link fault alone, errors in replayed flits at several
        REPLAY_TIMEOUT values, bursts, misses in failed flits, 200 misses in a
-       row
+       row, and REPLAY_TIMEOUT lowered below the running timer in WAIT by a
+       write and by a configuration reset
      -
    * - test=parse_full
      - Parse errors with both buffers near full

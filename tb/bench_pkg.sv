@@ -390,6 +390,14 @@ package bench_pkg;
   longint ready_rise_cycles = -1;
   longint last_pulse_cycle = 0;
   longint pulse_gap_log[$];
+  longint replay_request_cycles[$];
+
+  // a limit written or reset while the receiver waits acts from the change on. The request comes 7 core cycles after
+  // a write starts and 4 after a configuration reset is asserted, and the allowance covers the slower write orders.
+  localparam int LIMIT_SETTLE = 12;
+  longint limit_moved_at = -1;
+  int limit_moved_from = 512;
+  int limit_moved_to = 512;
   bit log_credits = 1'b0;
   typedef struct {
     longint at;
@@ -453,10 +461,26 @@ package bench_pkg;
     endfunction
 
     // the timer runs between 64 and 960 cycles, so sequence numbers cannot alias between requests
+    static function int timeout_cycles(bit [15:0] value);
+      if (value < 16'd64) return 64;
+      if (value > 16'd960) return 960;
+      return int'(value);
+    endfunction
+
     static function int replay_timeout_cycles();
-      if (shadow_timeout < 16'd64) return 64;
-      if (shadow_timeout > 16'd960) return 960;
-      return int'(shadow_timeout);
+      return timeout_cycles(shadow_timeout);
+    endfunction
+
+    static function bit [15:0] timeout_after_write(logic [31:0] data, logic [3:0] strobe);
+      logic [31:0] mask;
+      mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+      return 16'(({16'b0, shadow_timeout} & ~mask) | (data & mask));
+    endfunction
+
+    static function void note_timeout_change(bit [15:0] value);
+      limit_moved_at = cycle;
+      limit_moved_from = replay_timeout_cycles();
+      limit_moved_to = timeout_cycles(value);
     endfunction
 
     static function bit decoder_register(int address);
@@ -479,10 +503,7 @@ package bench_pkg;
         value = ({30'b0, shadow_mode} & ~mask) | (data & mask);
         shadow_mode = value[1:0];
       end
-      if (address == 'h008) begin
-        value = ({16'b0, shadow_timeout} & ~mask) | (data & mask);
-        shadow_timeout = value[15:0];
-      end
+      if (address == 'h008) shadow_timeout = timeout_after_write(data, strobe);
       if (!decoder_register(address)) return;
       index = (address - 'h100) >> 5;
       decoder = shadow_dec[index];

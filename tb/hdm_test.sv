@@ -74,6 +74,7 @@ module hdm_test (
     item.data = data;
     item.strobe = strobe;
     item.order = order;
+    if (address == REG_TIMEOUT) registers::note_timeout_change(registers::timeout_after_write(data, strobe));
     cfg_access(item);
     if (item.aborted) return;
     if (item.resp != 2'b00) fail($sformatf("write to %03x answered %0d", address, item.resp));
@@ -217,6 +218,7 @@ module hdm_test (
   task automatic cfg_reset(int length = 8);
     @(posedge cfg_clk);
     cfg_rst_n <= 1'b0;
+    registers::note_timeout_change(16'd512);
     repeat (length) @(posedge cfg_clk);
     cfg_rst_n <= 1'b1;
   endtask
@@ -320,8 +322,10 @@ module hdm_test (
     check_counters();
   endtask
 
-  // uncontended flit: the k-th request of a channel is queued two cycles after its credit returns
-  task automatic measure_flit(int channels[$], int writes, bit figure, inout int worst);
+  int flit_latency;
+
+  // a request is queued one cycle after its credit appears on lnk_crd_req
+  task automatic measure_flit(int channels[$], int writes, bit figure, inout int worst, input bit in_order = 1'b0);
     request group[$];
     flit item;
     int per_channel[8];
@@ -338,13 +342,13 @@ module hdm_test (
       group.push_back(request_to(channels[index], index < writes));
       per_channel[channels[index]]++;
     end
-    shuffle(group);
+    if (!in_order) shuffle(group);
     deepest = 0;
     foreach (per_channel[index]) if (per_channel[index] > deepest) deepest = per_channel[index];
     drain();
     credit_log.delete();
     log_credits = 1'b1;
-    item = traffic::build_flit(group);
+    item = traffic::build_flit(group, in_order ? 0 : 20);
     traffic::enqueue(item);
     start = cycle;
     returned = 0;
@@ -375,7 +379,9 @@ module hdm_test (
       foreach (returns[index]) if (returns[index].at == at) count = returns[index].requests;
       pattern = {pattern, $sformatf(" %0d", count)};
     end
-    latency = int'(returns[returns.size() - 1].at - item.last_cycle);
+    // last_cycle is the cycle before E0 and the partner sees a credit one cycle after the edge that puts it on the port
+    latency = int'(returns[returns.size() - 1].at - item.last_cycle) - 1;
+    flit_latency = latency;
     $display("flit of %0d requests, %0d writes, %0d at most for one channel: credits from E%0d,%s (planned%s), last request queued at E%0d",
              group.size(), writes, deepest, returns[0].at - item.last_cycle - 2, pattern, planned, latency);
     if (figure && latency > worst) worst = latency;
@@ -409,6 +415,12 @@ module hdm_test (
       channels = '{4};
       measure_flit(channels, 1, 1'b1, worst);
     end
+
+    // worst uncontended flit: three header beats for channels 0 to 2, then beat 3 for channel 5
+    channels = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 5, 5, 5, 5};
+    measure_flit(channels, 0, 1'b1, worst, 1'b1);
+    $display("directed flit, beats 0 to 2 to channels 0 to 2 and beat 3 to channel 5: last request queued at E%0d", flit_latency);
+    if (flit_latency > 9) fail($sformatf("directed uncontended flit queued at E%0d, the limit is E9", flit_latency));
     // contended flits add a cycle for each request beyond four
     channels = '{1, 1, 1, 1, 1, 1, 0, 2, 3, 4, 5, 6, 7, 0, 2, 3};
     measure_flit(channels, 0, 1'b0, worst);
@@ -427,6 +439,131 @@ module hdm_test (
     item = link_queue[link_queue.size() - 1];
     item.faults = faults;
     send_flits(trailing, 25, 5);
+  endtask
+
+  bit feeding;
+
+  task automatic feed_empty_flits();
+    while (feeding) begin
+      while (link_queue.size() < 4) traffic::enqueue(traffic::build_empty_flit());
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_replay_request(int index, longint deadline, output bit seen);
+    while (replay_request_cycles.size() <= index && cycle <= deadline) @(posedge core_clk);
+    seen = replay_request_cycles.size() > index;
+  endtask
+
+  // a receiver that never asks again is left only by a core reset
+  task automatic abandon_wait(bit remap);
+    feeding = 1'b0;
+    core_reset();
+    settle_after_reset();
+    if (remap) default_map();
+  endtask
+
+  // REPLAY_TIMEOUT lowered below the running timer while every replay is lost and empty flits follow back to back
+  task automatic lower_limit_in_wait(bit by_reset, int after, int limit, int repeats);
+    flit item;
+    int first;
+    int last;
+    int saved_gap;
+    bit seen;
+    longint dropped_at;
+    longint moved_at;
+    longint bound;
+    logic [31:0] committed;
+    logic [31:0] value;
+    string how;
+    string times;
+    how = by_reset ? "a configuration reset" : $sformatf("writing %0d", limit);
+    cfg_write(REG_TIMEOUT, 32'd900);
+    drain();
+    saved_gap = gap_percent;
+    gap_percent = 0;
+    first = replay_request_cycles.size();
+    send_random(8, 0, 0);
+    item = link_queue[link_queue.size() - 1];
+    item.faults = '{FAULT_CRC};
+    repeat (repeats + 8) item.faults.push_back(FAULT_SKIP);
+    feeding = 1'b1;
+    fork
+      feed_empty_flits();
+    join_none
+
+    // first request at the drop
+    wait_replay_request(first, cycle + 400, seen);
+    if (!seen) begin
+      fail("no replay request after the flit with a bad CRC");
+      gap_percent = saved_gap;
+      abandon_wait(1'b0);
+      return;
+    end
+    dropped_at = replay_request_cycles[first];
+    cfg_read(REG_COMMITTED, committed);
+    while (cycle < dropped_at + longint'(after)) @(posedge core_clk);
+    if (replay_request_cycles.size() != first + 1)
+      fail($sformatf("replay request repeated %0d cycles into the wait at timeout 900",
+                     replay_request_cycles[first + 1] - dropped_at));
+
+    // lowered limit
+    if (by_reset) begin
+      sb.cfg_reset();
+      cfg_reset(8);
+      registers::shadow_cfg_reset();
+      traffic_decoders = '0;
+    end else begin
+      cfg_write(REG_TIMEOUT, 32'(limit));
+    end
+    moved_at = limit_moved_at;
+    wait_replay_request(first + 1, moved_at + longint'(LIMIT_SETTLE), seen);
+    if (!seen) begin
+      fail($sformatf("no replay request within %0d cycles of %s at cycle %0d of the wait, past the new limit of %0d",
+                     LIMIT_SETTLE, how, moved_at - dropped_at, limit));
+      gap_percent = saved_gap;
+      abandon_wait(by_reset);
+      return;
+    end
+    for (int index = 2; index <= repeats; index++) begin
+      wait_replay_request(first + index, replay_request_cycles[first + index - 1] + longint'(limit + LIMIT_SETTLE), seen);
+      if (!seen) begin
+        fail($sformatf("replay request %0d after %s missing", index, how));
+        gap_percent = saved_gap;
+        abandon_wait(by_reset);
+        return;
+      end
+    end
+    cfg_read(REG_COMMITTED, value);
+    if (value != committed) fail($sformatf("%0d flits committed while waiting for a replay", value - committed));
+    cfg_read(REG_STATUS, value);
+    if (!value[8]) fail($sformatf("status %08x while waiting for a replay, expected bit 8 set", value));
+
+    // the next replay gets through
+    item.faults = item.faults[0:item.sends - 1];
+    feeding = 1'b0;
+    drain();
+    gap_percent = saved_gap;
+    if (!item.committed) fail("flit with a bad CRC never committed after its replays");
+    if (by_reset) default_map();
+
+    // every gap within the limit in force, the first after the change prompt, the rest at the new limit
+    last = replay_request_cycles.size() - 1;
+    times = "";
+    for (int index = first; index <= last; index++) times = {times, $sformatf(" +%0d", replay_request_cycles[index] - dropped_at)};
+    $display("REPLAY_TIMEOUT 900 lowered to %0d by %s at cycle %0d of the wait: replay requests at%s", limit, how,
+             moved_at - dropped_at, times);
+    for (int index = first + 1; index <= last; index++) begin
+      longint gap;
+      gap = replay_request_cycles[index] - replay_request_cycles[index - 1];
+      bound = index == first + 1 ? moved_at - dropped_at + LIMIT_SETTLE : limit + LIMIT_SETTLE;
+      if (gap > bound)
+        fail($sformatf("replay requests %0d cycles apart after %s, at most %0d allowed", gap, how, bound));
+      if (index == first + 1 && replay_request_cycles[index] < moved_at)
+        fail($sformatf("replay request %0d cycles before %s", moved_at - replay_request_cycles[index], how));
+      if (index > first + 1 && gap != limit)
+        fail($sformatf("replay requests %0d cycles apart after %s, expected %0d", gap, how, limit));
+    end
   endtask
 
   task automatic test_crc_replay();
@@ -531,6 +668,19 @@ module hdm_test (
     traffic::enqueue(item);
     send_flits(2, 25, 5);
     drain();
+
+    // replay limit lowered below the running timer
+    lower_limit_in_wait(1'b0, 600, 100, 4);
+    lower_limit_in_wait(1'b1, 700, 512, 3);
+    check_counters();
+  endtask
+
+  task automatic test_replay_timeout();
+    watchdog_cycles = 20000;
+    power_on();
+    default_map();
+    lower_limit_in_wait(1'b0, 600, 100, 4);
+    lower_limit_in_wait(1'b1, 700, 512, 3);
     check_counters();
   endtask
 
@@ -1637,6 +1787,11 @@ module hdm_test (
     finish_run();
   end
 
+  initial if (selected("replay_timeout")) begin
+    test_replay_timeout();
+    finish_run();
+  end
+
   initial if (selected("parse_full")) begin
     test_parse_full();
     finish_run();
@@ -1690,8 +1845,8 @@ module hdm_test (
   initial begin
     string wanted;
     if (!$value$plusargs("test=%s", wanted)) wanted = "workload";
-    if (!(wanted inside {"workload", "latency", "crc_replay", "parse_full", "hazards", "resets", "reset_write", "config", "sustained", "starvation", "review",
-                      "partition_limits", "held_writes"})) begin
+    if (!(wanted inside {"workload", "latency", "crc_replay", "replay_timeout", "parse_full", "hazards", "resets", "reset_write", "config",
+                      "sustained", "starvation", "review", "partition_limits", "held_writes"})) begin
       $display("BENCH FAIL: unknown test %s", wanted);
       $finish;
     end

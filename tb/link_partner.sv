@@ -139,11 +139,40 @@ module link_partner (
     return top_seq - ((top_seq - int'(seq)) & 255);
   endfunction
 
+  function automatic bit limit_moved();
+    return limit_moved_at > last_pulse_cycle;
+  endfunction
+
+  // cycles in which the next repeated request may come
+  function automatic void repeat_window(output longint earliest, output longint latest);
+    int limit;
+    if (limit_moved()) begin
+      earliest = last_pulse_cycle + longint'(limit_moved_from < limit_moved_to ? limit_moved_from : limit_moved_to) - 3;
+      latest = last_pulse_cycle + longint'(limit_moved_to);
+      if (latest < limit_moved_at) latest = limit_moved_at;
+      latest += longint'(LIMIT_SETTLE);
+    end else begin
+      limit = registers::replay_timeout_cycles();
+      earliest = last_pulse_cycle + longint'(limit) - 3;
+      latest = last_pulse_cycle + longint'(limit) + 3;
+    end
+  endfunction
+
+  function automatic string limit_text();
+    if (limit_moved())
+      return $sformatf("timeout moved from %0d to %0d at %0d cycles after the last request", limit_moved_from, limit_moved_to,
+                       limit_moved_at - last_pulse_cycle);
+    return $sformatf("timeout is %0d", registers::replay_timeout_cycles());
+  endfunction
+
   function automatic void take_pulse();
     int from;
     longint gap;
+    longint earliest;
+    longint latest;
     from = unwrap(replay_seq);
     replay_pulses++;
+    replay_request_cycles.push_back(cycle);
     if (!waiting) fail($sformatf("replay request from %0d while no flit was dropped", from));
     else begin
       if (from != expected) fail($sformatf("replay request from %0d, expected %0d", from, expected));
@@ -151,8 +180,8 @@ module link_partner (
       else begin
         gap = cycle - last_pulse_cycle;
         pulse_gap_log.push_back(gap);
-        if (gap < longint'(registers::replay_timeout_cycles() - 3) || gap > longint'(registers::replay_timeout_cycles() + 3))
-          fail($sformatf("replay request repeated after %0d cycles, timeout is %0d", gap, registers::replay_timeout_cycles()));
+        repeat_window(earliest, latest);
+        if (cycle < earliest || cycle > latest) fail($sformatf("replay request repeated after %0d cycles, %s", gap, limit_text()));
       end
     end
     last_pulse_cycle = cycle;
@@ -164,13 +193,16 @@ module link_partner (
   endfunction
 
   function automatic void check_pulses();
+    longint earliest;
+    longint latest;
     if (pulse_due && cycle > pulse_deadline) begin
       fail($sformatf("no replay request after flit %0d was dropped", expected));
       pulse_due = 1'b0;
       last_pulse_cycle = cycle;
     end
-    if (waiting && !pulse_due && cycle > last_pulse_cycle + longint'(registers::replay_timeout_cycles() + 4)) begin
-      fail($sformatf("replay request not repeated within %0d cycles", registers::replay_timeout_cycles()));
+    repeat_window(earliest, latest);
+    if (waiting && !pulse_due && cycle > latest) begin
+      fail($sformatf("replay request not repeated within %0d cycles, %s", cycle - last_pulse_cycle, limit_text()));
       last_pulse_cycle = cycle;
     end
   endfunction

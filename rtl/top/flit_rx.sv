@@ -238,12 +238,15 @@ module flit_rx (
 
   logic        timeout_short;
   logic        timeout_long;
+  logic        timer_due;
 
   // the limit is held to 64..960 cycles; above 960 the partner could send 256 flits between two replay requests and a sequence number could alias
   assign timeout_short = ~|replay_timeout[15:6];
   assign timeout_long = replay_timeout > 16'd960;
   assign timeout_limit = timeout_short ? 16'd64 : (timeout_long ? 16'd960 : replay_timeout);
   assign timer_next = timer_q + 16'd1;
+  // at or past the limit, since REPLAY_TIMEOUT may be written, or reset to 512, below the running count
+  assign timer_due = timer_next >= timeout_limit;
 
   // The timer idles at zero in RUN, so it never waits for the late commit and drop.
   always_ff @(posedge core_clk) begin
@@ -257,8 +260,8 @@ module flit_rx (
         expected_q <= expected_q + 8'd1;
       end
       wait_q <= wait_q ? !commit_d : drop_d;
-      replay_pulse <= wait_q ? !commit_d && timer_next == timeout_limit : drop_d;
-      if (!wait_q || timer_next == timeout_limit) begin
+      replay_pulse <= wait_q ? !commit_d && timer_due : drop_d;
+      if (!wait_q || timer_due) begin
         timer_q <= '0;
       end else begin
         timer_q <= timer_next;
