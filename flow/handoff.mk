@@ -88,15 +88,26 @@ $(HANDOFF_CHANNEL_ABSTRACT): $(HANDOFF)/hdm_channel/%: $(CHANNEL_BUILD)/%
 	cp $< $@
 
 # top abstract
-# each corner's Liberty view is written in a session of its own, and the LEF with the slow one
+# Each corner's Liberty view is written in a session of its own for each mode, and the LEF with the slow
+# functional one. The functional view takes the shift view's scan_clk pin and arcs, as the partition's does.
 HANDOFF_TOP_ABSTRACT = $(addprefix $(HANDOFF)/anantapur_hdm/anantapur_hdm,.lef _slow.lib _typ.lib _fast.lib)
-HANDOFF_TOP_SDC = HANDOFF_SDC=$(CURDIR)/constraints/anantapur_hdm.func.sdc
+handoff-top-view = $(call handoff-session,anantapur_hdm,handoff_abstract,anantapur_hdm_abstract_$(1)_$(2),\
+	HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC=$(CURDIR)/constraints/anantapur_hdm.$(2).sdc)
 $(eval $(call handoff-stamp,anantapur_hdm/abstract,$(call handoff-timing,anantapur_hdm) \
-	$(HANDOFF_SCRIPTS)/handoff_abstract.tcl constraints/anantapur_hdm.func.sdc))
+	$(HANDOFF_SCRIPTS)/handoff_abstract.tcl $(HANDOFF_SCRIPTS)/merge_views.py constraints/anantapur_hdm.func.sdc \
+	constraints/anantapur_hdm.shift.sdc))
 $(HANDOFF_TOP_ABSTRACT) &: $(HANDOFF_WORK)/anantapur_hdm/abstract.inputs
-	$(call handoff-session,anantapur_hdm,handoff_abstract,anantapur_hdm_abstract_slow,HANDOFF_VIEW=slow $(HANDOFF_TOP_SDC))
-	$(call handoff-session,anantapur_hdm,handoff_abstract,anantapur_hdm_abstract_typ,HANDOFF_VIEW=typ $(HANDOFF_TOP_SDC))
-	$(call handoff-session,anantapur_hdm,handoff_abstract,anantapur_hdm_abstract_fast,HANDOFF_VIEW=fast $(HANDOFF_TOP_SDC))
+	$(call handoff-top-view,slow,func)
+	$(call handoff-top-view,slow,shift)
+	$(call handoff-top-view,typ,func)
+	$(call handoff-top-view,typ,shift)
+	$(call handoff-top-view,fast,func)
+	$(call handoff-top-view,fast,shift)
+	for view in slow typ fast; do \
+		python3 $(HANDOFF_SCRIPTS)/merge_views.py $(HANDOFF_WORK)/anantapur_hdm/anantapur_hdm_$${view}_func.lib \
+			$(HANDOFF_WORK)/anantapur_hdm/anantapur_hdm_$${view}_shift.lib \
+			$(HANDOFF)/anantapur_hdm/anantapur_hdm_$$view.lib || exit 1; \
+	done
 
 # both levels
 # A clean checkout has no routed partition when make reads its files, so CHANNEL_ABSTRACT falls back to

@@ -40,7 +40,8 @@ $(eval $(call channel-stamp,place,$(CHANNEL_BUILD)/4_scan.odb $(CHANNEL_FLOW)/pl
 # the default once a final database exists, which the route stage writes only without violations.
 CHANNEL_ABSTRACT ?= $(if $(wildcard $(CHANNEL_BUILD)/6_final.odb),routed,placed)
 CHANNEL_ABSTRACT_DB = $(addprefix $(CHANNEL_BUILD)/,$(if $(filter routed,$(CHANNEL_ABSTRACT)),6_final.odb 8_eco.spef,6_dpl.odb))
-$(eval $(call channel-stamp,abstract,$(CHANNEL_ABSTRACT_DB) $(CHANNEL_FLOW)/abstract.tcl $(CHANNEL_SETTINGS),abstract $(CHANNEL_ABSTRACT)))
+$(eval $(call channel-stamp,abstract,$(CHANNEL_ABSTRACT_DB) $(CHANNEL_FLOW)/abstract.tcl $(CHANNEL_SCRIPTS)/merge_views.py \
+	$(CHANNEL_SETTINGS) constraints/hdm_channel.shift.sdc,abstract $(CHANNEL_ABSTRACT)))
 
 # own stages, run in the flow's environment, each timed into stage_times.txt
 define channel-stage
@@ -82,14 +83,25 @@ $(CHANNEL_BUILD)/6_dpl.png: $(CHANNEL_BUILD)/6_dpl.odb
 		openroad -no_init -no_splash -gui -threads $(CHANNEL_THREADS) $(CHANNEL_FLOW)/picture.tcl \
 		> $(CHANNEL_BUILD)/logs/picture.log 2>&1 || { cat $(CHANNEL_BUILD)/logs/picture.log; exit 1; }
 
-# each corner's view is written in a session of its own, because with several corners loaded every
-# view gets the slow clock-to-output.
+channel-view = $(call channel-stage,abstract,7_abstract_$(1)_$(2),CHANNEL_VIEW=$(1) CHANNEL_VIEW_MODE=$(2) \
+	CHANNEL_ABSTRACT=$(CHANNEL_ABSTRACT))
+
+# Each corner's view is written in a session of its own, because with several corners loaded every
+# view gets the slow clock-to-output. A view holds the functional mode's arcs and, for the scan_clk pin,
+# the shift mode's, since a block takes one view a corner in both of the top's modes.
 CHANNEL_VIEWS = $(addprefix $(CHANNEL_BUILD)/hdm_channel_,slow.lib typ.lib fast.lib)
 channel-abstract: $(CHANNEL_BUILD)/hdm_channel.lef $(CHANNEL_VIEWS)
 $(CHANNEL_BUILD)/hdm_channel.lef $(CHANNEL_VIEWS) &: $(CHANNEL_BUILD)/abstract.inputs
-	$(call channel-stage,abstract,7_abstract_slow,CHANNEL_VIEW=slow CHANNEL_ABSTRACT=$(CHANNEL_ABSTRACT))
-	$(call channel-stage,abstract,7_abstract_typ,CHANNEL_VIEW=typ CHANNEL_ABSTRACT=$(CHANNEL_ABSTRACT))
-	$(call channel-stage,abstract,7_abstract_fast,CHANNEL_VIEW=fast CHANNEL_ABSTRACT=$(CHANNEL_ABSTRACT))
+	$(call channel-view,slow,func)
+	$(call channel-view,slow,shift)
+	$(call channel-view,typ,func)
+	$(call channel-view,typ,shift)
+	$(call channel-view,fast,func)
+	$(call channel-view,fast,shift)
+	for view in slow typ fast; do \
+		python3 $(CHANNEL_SCRIPTS)/merge_views.py $(CHANNEL_BUILD)/hdm_channel_$${view}_func.lib \
+			$(CHANNEL_BUILD)/hdm_channel_$${view}_shift.lib $(CHANNEL_BUILD)/hdm_channel_$$view.lib || exit 1; \
+	done
 
 # mean ch_clk register arrival of the routed block at the slow and fast corners, each in a session of its
 # own, which the top adds to the controller ports' budgets (flow/anantapur_hdm/controller_budgets.tcl)

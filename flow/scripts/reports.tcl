@@ -112,7 +112,14 @@ proc report_corner_slack {corners} {
   }
 }
 
-# hold buffers against the standard-cell area, taps and fill left out
+# A hold cell is named hold<n> by the flow's hold repair, inside its module, or eco_hold_<n> by the
+# partition's ECO stage, which puts delay cells ahead of endpoints that the repair did not mend.
+proc is_hold_cell {name} {
+  set leaf [lindex [split $name /] end]
+  expr {[string match hold* $leaf] || [string match eco_hold_* $leaf]}
+}
+
+# hold cells against the standard-cell area, taps and fill left out
 proc report_hold_buffers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -126,7 +133,7 @@ proc report_hold_buffers {} {
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [lindex [split [$inst getName] /] end]]} {
+    if {[is_hold_cell [$inst getName]]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_count
     }
@@ -139,3 +146,18 @@ proc report_hold_buffers {} {
 proc report_congestion {report_file} {
   global_route -allow_congestion -verbose -congestion_report_file $report_file
 }
+
+# shift mode at the scan flops
+# A clock gate whose SE is held at 1 passes no rising edge in OpenSTA, so every register behind a gate goes
+# untimed in shift mode. scan_en is held at the scan flops' SE pins instead, which keeps their functional
+# inputs off and leaves the gates' test enables free.
+proc hold_scan_enable_at_flops {} {
+  unset_case_analysis [get_ports scan_en]
+  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  if {[llength $pins] == 0} {
+    utl::error FLW 960 "no scan flop to hold in shift mode"
+  }
+  set_case_analysis 1 $pins
+  utl::report "scan_en held at [llength $pins] scan flops"
+}
+
