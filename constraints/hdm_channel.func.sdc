@@ -39,13 +39,13 @@ set_output_delay {*}$outside -max 400 $inner_outputs
 set_output_delay {*}$outside -min 0 $inner_outputs
 
 # outer edge, ch_clk
-# 45% of the ch_clk period each way
+# 50% of the ch_clk period each way, which leaves 5% for the top's buffers in the edge strip
 set outer_inputs [get_ports {ch_rst_n mc_ready}]
 set outer_outputs [get_ports {mc_valid mc_write mc_last mc_tag[*] mc_rank mc_bg[*] mc_bank[*] mc_row[*] mc_col[*] mc_wdata[*] mc_wecc[*]}]
 set outside [at_mean_arrival ch_clk]
-set_input_delay {*}$outside -max 562.5 $outer_inputs
+set_input_delay {*}$outside -max 625 $outer_inputs
 set_input_delay {*}$outside -min 0 $outer_inputs
-set_output_delay {*}$outside -max 562.5 $outer_outputs
+set_output_delay {*}$outside -max 625 $outer_outputs
 set_output_delay {*}$outside -min 0 $outer_outputs
 
 # scan chains

@@ -285,7 +285,7 @@ record "$(grep -m1 '^HOLD BUFFER MASTERS' "$log" | sed 's/^HOLD BUFFER MASTERS/h
 printf "%s\thold buffers\t\t%s\t%s um2\t%s%%\tlimit %s%%\t%s um2 of standard cells\n" \
   "$level" "$count" "$area" "$share" "$limit" "$total" >> "$table"
 if grep -q '^HOLD BUFFER OTHERS' "$log"; then
-  note "cells named hold* that are no buffer: $(grep -m1 '^HOLD BUFFER OTHERS' "$log" | cut -d' ' -f4-)"
+  note "hold cells that are no buffer: $(grep -m1 '^HOLD BUFFER OTHERS' "$log" | cut -d' ' -f4-)"
   failed=1
 fi
 if [[ $count -eq 0 && $repair_ran -eq 1 ]]; then

@@ -143,7 +143,7 @@ foreach launch $clocks {
 close $table
 
 # hold buffers, in one session only
-# the flow's hold repair names its buffers hold<n> inside their module, which report_hold_buffers counts.
+# hold cells are those that is_hold_cell names (flow/scripts/reports.tcl), which report_hold_buffers counts.
 if {$::env(HOLD_BUFFERS)} {
   tee -quiet -variable summary report_hold_buffers
   if {![regexp {hold buffers (\d+), ([0-9.]+) um2, ([0-9.]+)% of ([0-9.]+) um2} $summary -> count area share total]} {
@@ -151,7 +151,7 @@ if {$::env(HOLD_BUFFERS)} {
   }
   set masters {}
   foreach inst [$block getInsts] {
-    if {[string match hold* [lindex [split [$inst getName] /] end]]} {
+    if {[is_hold_cell [$inst getName]]} {
       dict incr masters [[$inst getMaster] getName]
     }
   }

@@ -51,12 +51,12 @@ output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# outer edge: the controller port keeps the specification's 45% of the ch_clk period
+# outer edge: the specification's 50% of the ch_clk period, which leaves 5% for the top's buffers in the edge strip
 [[timing.port]]
 name = "mc_*"
 modes = ["func"]
-input_pct = [0, 45]
-output_pct = [0, 45]
+input_pct = [0, 50]
+output_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -69,7 +69,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "ch_rst_n"
 modes = ["func"]
-input_pct = [0, 45]
+input_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
