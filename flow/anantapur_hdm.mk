@@ -101,6 +101,8 @@ TOP_TYPICAL_VIEW = $(TOP_CHANNEL_DIR)/hdm_channel_typ.lib
 TOP_CLOCK_ARRIVALS = $(addprefix $(TOP_CHANNEL_DIR)/hdm_channel_ch_clk_,slow.txt fast.txt)
 $(eval $(call top-stamp,cts,$(TOP_BUILD)/4_place.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
 	$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc))
+$(eval $(call top-stamp,scan_clock,$(TOP_BUILD)/5_cts_tree.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
+	$(TOP_FLOW)/scan_clock.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.shift.sdc))
 $(eval $(call top-stamp,repair,$(TOP_BUILD)/5_cts.odb $(TOP_ABSTRACT) $(TOP_SETTINGS) \
 	$(TOP_FLOW)/repair.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc))
 # Overflow up to TOP_GRT_OVERFLOW_LIMIT goes on to detailed routing (see grt.tcl); T5's probes left 239.
@@ -129,9 +131,12 @@ $(eval $(call top-stamp,final,$(TOP_BUILD)/6_$(TOP_FINAL_FROM).odb $(wildcard $(
 
 .PHONY: top-cts top-repair top-grt top-route top-eco top-final top-picture
 
+# the functional tree, then the partitions' scan_clk branches in a shift-mode session
 top-cts: $(TOP_BUILD)/5_cts.odb
-$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/cts.inputs
+$(TOP_BUILD)/5_cts_tree.odb: $(TOP_BUILD)/cts.inputs
 	$(call top-stage,cts,5_cts)
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/scan_clock.inputs
+	$(call top-stage,scan_clock,5_cts_scan_clock)
 
 top-repair: $(TOP_BUILD)/5_repair.odb
 $(TOP_BUILD)/5_repair.odb: $(TOP_BUILD)/repair.inputs

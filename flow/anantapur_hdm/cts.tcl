@@ -94,10 +94,36 @@ utl::report [format "cfg_clk after the tree: %.1f ps at the registers, slow corn
 # shift mode, and shift hold 340.5 ps short at SS on the paths between them. The first buffer also
 # unloads the mux, so its step understates the next ones', and a batch takes at most four (T19's first
 # try put 18 in one batch and overshot cfg_clk's target by 109 ps).
+# The tree builder's net repair can put buffers on the port net ahead of the mux (T19's core_clk had one),
+# so the mux is found past them.
+proc clock_mux {clock} {
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match *clock_mux* [$inst getName]]} {
+        return $inst
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    }
+    if {[llength $buffers] != 1} {
+      utl::error FLW 914 "$clock: no mux on [$net getName], and [llength $buffers] buffers"
+    }
+    set net [[[lindex $buffers 0] findITerm Y] getNet]
+  }
+  utl::error FLW 915 "$clock: no mux within 20 buffers of its port"
+}
+
 proc delay_clock {clock target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set mux [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+  set mux [clock_mux $clock]
   set net [[$mux findITerm Y] getNet]
   set location [lmap value [$mux getLocation] { expr {double($value) / $dbu} }]
   set count 0
@@ -218,34 +244,8 @@ foreach {iterm root} $macro_pins {
 global_connect
 estimate_parasitics -placement
 
-# repeaters from each tap to its macro's buffer, along the tap's row first and then the macro's column,
-# placed from the macro's end back, each driving the one after it; the legalizer moves any that lands on a
-# macro to the nearest row
 foreach {leaf best best_x best_y x y name} $repeat_jobs {
-  set dx [expr {double($x - $best_x) / $dbu}]
-  set dy [expr {double($y - $best_y) / $dbu}]
-  set length [expr {abs($dx) + abs($dy)}]
-  set repeaters [expr {int($length / $repeat_span)}]
-  set load [$leaf findITerm A]
-  for {set index $repeaters} {$index >= 1} {incr index -1} {
-    set along [expr {$length * $index / ($repeaters + 1)}]
-    if {$along <= abs($dx)} {
-      set point [list [expr {$best_x / double($dbu) + ($dx < 0 ? -$along : $along)}] [expr {$best_y / double($dbu)}]]
-    } else {
-      set rest [expr {$along - abs($dx)}]
-      set point [list [expr {$x / double($dbu)}] [expr {$best_y / double($dbu) + ($dy < 0 ? -$rest : $rest)}]]
-    }
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
-      -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
-      -location $point -buffer_name ${name}_repeater_${index}_ -net_name ${name}_wire_${index}_
-    set repeater [[[$load getNet] getFirstOutput] getInst]
-    if {[[$repeater getMaster] getName] ne "BUFx16f_ASAP7_75t_L" || [$repeater getName] eq [[[$best getFirstOutput] getInst] getName]} {
-      utl::error FLW 913 "no repeater ahead of [[$load getInst] getName]"
-    }
-    [$load getNet] setSigType CLOCK
-    set load [$repeater findITerm A]
-  }
-  utl::report [format "%s: %d repeaters over %.0f um" $name $repeaters $length]
+  repeat_wire $leaf $best_x $best_y $x $y $name $repeat_span
 }
 estimate_parasitics -placement
 
@@ -303,7 +303,7 @@ legalize_cells
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
-write_db $build/5_cts.odb
+write_db $build/5_cts_tree.odb
 
 # reports, in functional mode
 set_case_analysis 0 [get_ports scan_en]

@@ -140,3 +140,37 @@ proc report_routed {stem} {
   tee -file $reports/${stem}_paths.rpt -append {report_worst_paths 5 min}
   tee -file $reports/${stem}_area.rpt report_block_use
 }
+
+# Repeaters from a tap to a leaf buffer at (x, y), along the tap's row first and then the leaf's column,
+# placed from the leaf back, each driving the one after it, one every span um. The legalizer moves any that
+# lands on a macro to the nearest row.
+proc repeat_wire {leaf best_x best_y x y name span} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set dx [expr {double($x - $best_x) / $dbu}]
+  set dy [expr {double($y - $best_y) / $dbu}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set repeaters [expr {int($length / $span)}]
+  set load [$leaf findITerm A]
+  set driver [[$load getNet] getFirstOutput]
+  set tap [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+  for {set index $repeaters} {$index >= 1} {incr index -1} {
+    set along [expr {$length * $index / ($repeaters + 1)}]
+    if {$along <= abs($dx)} {
+      set point [list [expr {$best_x / double($dbu) + ($dx < 0 ? -$along : $along)}] [expr {$best_y / double($dbu)}]]
+    } else {
+      set rest [expr {$along - abs($dx)}]
+      set point [list [expr {$x / double($dbu)}] [expr {$best_y / double($dbu) + ($dy < 0 ? -$rest : $rest)}]]
+    }
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+      -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+      -location $point -buffer_name ${name}_repeater_${index}_ -net_name ${name}_wire_${index}_
+    set driver [[$load getNet] getFirstOutput]
+    set repeater [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$repeater eq "NULL" || [[$repeater getMaster] getName] ne "BUFx16f_ASAP7_75t_L" || [$repeater getName] eq $tap} {
+      utl::error FLW 913 "no repeater ahead of [[$load getInst] getName]"
+    }
+    [$load getNet] setSigType CLOCK
+    set load [$repeater findITerm A]
+  }
+  utl::report [format "%s: %d repeaters over %.0f um" $name $repeaters $length]
+}

@@ -1,0 +1,183 @@
+source [file dirname [info script]]/../scripts/reports.tcl
+source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/legalization.tcl
+
+# The partitions' scan_clk pins are timed in shift mode only, so their tree is built in a session with the
+# shift SDC alone, after the functional tree.
+source $::env(PLATFORM_TCL)
+define_corners slow typ fast
+set typical_libs [concat $::env(TC_NLDM_LIB_FILES) $::env(RAM_LIB) $::env(CHANNEL_DIR)/hdm_channel_typ.lib]
+foreach {corner libraries} [list slow $::env(TOP_SLOW_LIBS) typ $typical_libs fast $::env(TOP_FAST_LIBS)] {
+  foreach lib $libraries {
+    read_liberty -corner $corner $lib
+  }
+}
+set build $::env(TOP_BUILD_DIR)
+read_db $build/5_cts_tree.odb
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SHIFT_SDC)
+hold_scan_enable_at_flops
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set dont_use {}
+foreach pattern $::env(DONT_USE_CELLS) {
+  if {$pattern ne "SDF*"} {
+    lappend dont_use $pattern
+  }
+}
+set_dont_use $dont_use
+
+# partition pins off the port net
+# Placement's repair buffered scan_clk as a signal net. The partitions leave it, and the buffers that then
+# drive nothing go, so that the port net keeps the two clock muxes and whatever buffers they need.
+set port [$block findBTerm scan_clk]
+set port_net [$port getNet]
+set tree_buffers {}
+set pending [list $port_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend tree_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hdm_channel"} {
+    set iterm [$inst findITerm scan_clk]
+    lappend partition_pins $iterm
+    $iterm disconnect
+  }
+}
+if {[llength $partition_pins] != 8} {
+  utl::error FLW 920 "[llength $partition_pins] partitions found, not 8"
+}
+set removed 0
+foreach inst [lreverse $tree_buffers] {
+  set net [[$inst findITerm Y] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+utl::report "scan_clk: [llength $tree_buffers] repair buffers on the port net, $removed removed"
+
+# partition branches
+# Each partition gets a leaf buffer at its pin and repeaters back to the port, one every 60 um, as the
+# macro clock taps of the functional tree do.
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+lassign [centre [$port getBBox]] port_x port_y
+set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
+set branches {}
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  lassign [centre [$iterm getBBox]] x y
+  set name scan_clock_[expr {[llength $branches] / 2}]
+  set leaf [odb::dbInst_create $block $leaf_master ${name}_buffer]
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block $name]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $port_net
+  [$leaf findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  repeat_wire $leaf $port_x $port_y $x $y $name 60.0
+  lappend branches $iterm $name
+}
+$port_net setSigType CLOCK
+global_connect
+estimate_parasitics -placement
+
+# branch delay
+# A partition's scan flops line up with the top's when its pin is reached at the top's mean register
+# arrival less the partition's own scan_clk tree. Early pins are delayed a batch at a time.
+set flops [expr {1e-12 * [mean_clock_arrival scan_clk slow]}]
+lassign [partition_tree scan_clk slow] least most
+set target [expr {$flops - 0.5e-12 * ($least + $most)}]
+utl::report [format "scan_clk: top registers at %.1f ps, partition tree %.1f to %.1f ps, pin target %.1f ps" \
+  [expr {1e12 * $flops}] $least $most [expr {1e12 * $target}]]
+set delay_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach {iterm leaf_net} $branches {
+    set pin [[$iterm getInst] getName]/scan_clk
+    set arrival [arrival_at $pin scan_clk slow]
+    if {$arrival eq ""} {
+      utl::error FLW 921 "scan_clk does not reach $pin"
+    }
+    set location [lmap value [centre [$iterm getBBox]] { expr {double($value) / $dbu} }]
+    for {set index 0} {$index < int(($target - $arrival) / 18e-12)} {incr index} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $leaf_net] \
+        -location $location -buffer_name scan_clock_delay_$delay_count
+      incr delay_count
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::report "scan_clk: $delay_count delay buffers"
+legalize_cells
+estimate_parasitics -placement
+
+# shift hold repair
+# The functional session repairs the chains with scan_en free, but not the partitions' channel-side chain
+# ends, whose scan_clk arcs the functional SDC leaves unclocked.
+unset_dont_use {HB*xp67_ASAP7*}
+repair_timing -hold -hold_margin 0
+set_dont_use {HB*xp67_ASAP7*}
+legalize_cells
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_db $build/5_cts.odb
+
+# reports, in shift mode
+set reports $build/reports
+file mkdir $reports
+set report $reports/5_cts_scan_clock.rpt
+set lines {}
+foreach corner {slow fast} {
+  lassign [partition_tree scan_clk $corner] least most
+  set mean [expr {1e12 * [mean_clock_arrival scan_clk $corner]}]
+  lappend lines [format "%s: top registers at %.1f ps" $corner $mean]
+  foreach {iterm leaf_net} $branches {
+    set inst [[$iterm getInst] getName]
+    set pin [expr {1e12 * [arrival_at $inst/scan_clk scan_clk $corner]}]
+    set inner [expr {$pin + ($least + $most) / 2}]
+    lappend lines [format "%-16s %-6s pin %8.1f ps, partition mean %8.1f ps, offset %8.1f ps" $inst $corner \
+      $pin $inner [expr {$inner - $mean}]]
+  }
+}
+set file [open $report w]
+puts $file [join $lines \n]
+close $file
+utl::report [join $lines \n]
+tee -file $report -append {report_corner_slack {slow typ fast}}
+tee -file $report -append report_hold_buffers
+set chain_inputs [get_ports [lmap channel {0 1 2 3 4 5 6 7} { format "scan_in\[%d\]" [expr {2 * $channel + 1}] }]]
+set chain_outputs [get_ports [lmap channel {0 1 2 3 4 5 6 7} { format "scan_out\[%d\]" [expr {2 * $channel + 1}] }]]
+foreach {delay corner} {min fast max slow} {
+  tee -file $report -append {report_checks -path_delay $delay -from $chain_inputs -corner $corner}
+  tee -file $report -append {report_checks -path_delay $delay -to $chain_outputs -corner $corner}
+}
