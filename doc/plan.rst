@@ -1354,7 +1354,7 @@ failing test, and names it. The landing checks run the bench, coverage (at
 least 90% of lines and branches) and the mutants at both levels on every
 change.
 
-Four such changes have been made since. Run T13 missed setup after its tree by
+Five such changes have been made since. Run T13 missed setup after its tree by
 457.9 ps at the request buffer's clock-gate enables, behind about 1,200 ps of
 logic from the list and queue counters (record T13). The request buffer now
 keeps three registers a list, loaded from the next counts: whether the list
@@ -1405,6 +1405,11 @@ of its own, moved when a write's second half enters the output slice, and
 returns credits from it (section Credit return). The read pointer still
 selects the next line to read. The test passes on seeds 1 to 3 with 264
 lines, and the bench, coverage and mutants pass as before (record B7).
+
+The fifth makes the replay timer fire when it stands at or past REPLAY_TIMEOUT
+rather than only when it equals it, because a write or a configuration reset
+can lower the limit below the running count (section Replay). ``test=crc_replay``
+lowers it both ways in WAIT and fails on the earlier RTL (record B8).
 
 Two items were open at the freeze and would be such changes. The top's size
 misses the sign-off's bar (80,358 cells against at most 57,000, record A1),

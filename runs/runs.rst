@@ -320,6 +320,17 @@ the stage was not reached.
      - 0 after routing, 0 after the ECO
      - 2,993 um2 of cells, 2,374 hold buffers (8.13%)
 
+   * - P7
+     - hdm_channel
+     - B8 from synthesis with the 50% controller budget, 10 threads; routed, ECO, GDS
+       and joined functional and shift views
+     - +75.5 (SS, sign-off)
+     - 0
+     - +4.9 at FF in shift (sign-off)
+     - \-
+     - 0 after routing, 0 after the ECO
+     - 3,008 um2 of cells, 2,496 hold cells (8.51%)
+
    * - R9
      - hdm_channel
      - static drop on the routed layout of P2, 4.24 mV (0.67%) on VDD and 4.09 mV
@@ -366,3 +377,5 @@ Records
 - `B7: staging lines freed at the output slice <b7_staging_free.rst>`_
 - `P6: partition with B7, routed to GDS <p6_channel_b7.rst>`_
 - `T19: top with B7 and P6 <t19_top_b7.rst>`_
+- `B8: replay timer at or past a lowered limit <b8_replay_timer.rst>`_
+- `P7: partition at the 50% controller budget, with shift-mode views <p7_channel_b8.rst>`_

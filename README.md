@@ -12,28 +12,26 @@ protected write data. It is built in ASAP7 for a 1.0 GHz core clock at SS, 0.63 
 ![Top anantapur_hdm after its clock tree, with its eight partitions (run T5)](runs/anantapur_hdm_t5_cts.png)
 
 The design is **not signed off**. Both levels are routed to GDS at full size, and the RTL
-is frozen, with four changes made since (section RTL freeze below).
+is frozen, with five changes made since (section RTL freeze below).
 
-- The partition with the current RTL (B7) is routed clean, its hold repaired by the ECO
-  stage, and streamed with its views (record P6). Its whole sign-off run fails on one
-  shift-mode hold path (-9.3 ps at FF) and on the ch_clk port-register skew (68.1 ps
-  against 62.5 ps), and is open on clock and signal slew (run `p6`).
-- The top's latest whole sign-off run is on T17b, the top with B6's RTL (the top's RTL
-  is unchanged in B7) routed in eight passes and streamed without hold repair (record
-  B6, run `t17b_whole`): **SIGNOFF FAIL**, 20 checks pass. The ir check stopped on feed
-  points written for an older grid. Size (84,207 cells), slack (setup -311.8 ps, hold
-  -340.5 ps), clocks, electrical slew (100 pins), routing (968 markers), DRC (8 rules,
-  77 markers), LVS (90 shorts) and levels are open. Every miss is under its row in
-  `signoff/pending`, and the run's figures are in `runs/signoff.csv`.
-- T19, the top with B7 against P6's views, is built with three flow changes from T17b's
-  reports: the clock delay behind the clock muxes, setup repair after the tree, and the
-  bus register gap's strips cleared of cells (record T19). It is placed at -7.0 ps, and
-  after its tree and repair stage misses setup by 106.3 ps on 35 endpoints (T17b: 166.8
-  ps on 1,095). Its global route overflows by 12 tiles beside the write buffer east of
-  the gap (T17b: 3), with setup at -104.4 ps on 643 endpoints and hold at -70.1 ps at FF
-  on global-route parasitics (T17b: -242.0 ps and -73.2 ps); it has not yet been routed. Only cfg_clk's delay went behind its mux:
-  core_clk's one delay buffer went in ahead of its mux, behind a buffer that the tree
-  builder had put on the port net, which the stage took for the mux (record T19).
+- The partition with the current RTL (B8, whose partition is B7's) is routed clean at the
+  specification's 50% controller-port budget, its hold repaired by the ECO stage, and
+  streamed with views that carry the shift mode's scan_clk arcs (record P7). Its whole
+  sign-off run meets setup (+75.5 ps) and hold (+4.9 ps) and is open only on signal and
+  register clock-pin slew once two pending rows that it met are removed (run `p7`). Its
+  hold cells take 8.51% of its cell area against 8% (`make hold-record`).
+- The top's latest whole sign-off run is on T17b, the top with B6's RTL routed in eight
+  passes and streamed without hold repair (record B6, run `t17b_whole`): **SIGNOFF
+  FAIL**, 20 checks pass. The ir check stopped on feed points written for an older grid.
+  Size (84,207 cells), slack (setup -311.8 ps, hold -340.5 ps), clocks, electrical slew
+  (100 pins), routing (968 markers), DRC (8 rules, 77 markers), LVS (90 shorts) and levels
+  are open. Every miss is under its row in `signoff/pending`, and the run's figures are
+  in `runs/signoff.csv`.
+- T20, the top with B8 against P7's views, is being built with the flow of T19 and two
+  changes: the tree stage finds each clock mux past the buffers on its port net, and a
+  new stage builds the partitions' scan_clk branches as a clock in shift mode (record
+  T20). T19, with B7, reached global route with setup at -104.4 ps on 643 endpoints and
+  an overflow of 12 tiles beside the write buffer (record T19).
 - The top's routing and DRC markers lie almost all at the bus register's gap, where
   detailed routing does not finish. Its setup misses come from the request buffer's
   dispatch select and from the skew between the register tree and the gated trees.
@@ -46,24 +44,24 @@ in "Runs".
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Request rate, workload | at least 3960 a kilocycle | 4000 | B2 |
-| Last beat to requests queued, uncontended | at most 9 core cycles | 9 (port-visible measure, see B1) | B2 |
+| Last beat to requests queued, uncontended | at most 9 core cycles | 9 for the worst uncontended flit, which `test=latency` builds: the last request credit plus one cycle | B8 |
 | Sustained rate, 64-cycle credit loop | reported | 1031 a kilocycle | B1 |
-| Coverage | 90% of lines and branches | 99.7% and 99.1% at the top, 98.4% and 98.3% in the partition's own bench run | B7 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | B7 |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | B7 |
+| Coverage | 90% of lines and branches | 99.7% and 99.1% at the top, 98.4% and 98.3% in the partition's own bench run | B8 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | B8 |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | B8 |
 | Partition setup, placed, slow corner | within about 5% of the period | +301.5 ps ch_clk, +372.7 ps core_clk | P1 |
 | Top setup, placed, slow corner | within about 5% of the period | -7.0 ps on 2 endpoints with B7 (T19); -0.1 ps with B6 (T17b); -60.0 ps on 103 endpoints with B5 (T16c) | T19, T17b, T16 |
 | Top global route | no overflow | 3 by area after the tree, over the write buffer (T17b); 90 by area with B5 (T16c, routed as T18) | T17b, T16 |
-| Partition size | 22,000 cells planned | 12,082 after synthesis | P6 |
+| Partition size | 22,000 cells planned | 12,082 after synthesis | P7 |
 | Top size | at most 57,000 cells (1.5 times the planned 38,000) | 84,207 without buffers and ties (T17b sign-off); 80,358 in T3 | T17b, T3, A1 |
 | Partition utilization at the floorplan | 53% | 53.9% | P1 |
 | Top channels between partitions | at most 12 um | 11.61 um | O2 |
-| Setup and hold in both modes at SS and FF, hold at TT | met | partition after its ECO: setup +79.5 ps at SS, hold -9.3 ps at FF in shift on one endpoint and met elsewhere (P6 sign-off; P3: +58.6 ps and +5.0 ps); top as routed, without hold repair: setup -311.8 ps at SS, func hold -192.2 ps at SS and -131.3 ps at FF, shift hold -340.5 ps at SS (T17b sign-off); top after T14's hold ECO: setup -320.2 ps, func hold -192.2 ps at SS, shift hold -266.0 ps at SS (T14 ECO) | P6, P3, T17b, T14 ECO |
-| Hold buffers | under 8% a partition, 10% at the top | 8.13% in the partition after its ECO (P6; 8.12% in P3); 2.83% in the top after its tree's hold repair (T17b), 3.95% after T14's hold ECO | P6, P3, T17b, T14 ECO |
+| Setup and hold in both modes at SS and FF, hold at TT | met | partition after its ECO: setup +75.5 ps at SS against the 50% controller budget, hold +4.9 ps at FF (P7 sign-off; P6 at 45%: +79.5 ps and -9.3 ps); top as routed, without hold repair: setup -311.8 ps at SS, func hold -192.2 ps at SS and -131.3 ps at FF, shift hold -340.5 ps at SS (T17b sign-off); top after T14's hold ECO: setup -320.2 ps, func hold -192.2 ps at SS, shift hold -266.0 ps at SS (T14 ECO) | P7, P6, T17b, T14 ECO |
+| Hold buffers | under 8% a partition, 10% at the top | 8.51% in the partition after its ECO, counting the ECO's delay cells (P7; P6: 8.13% without them); 2.83% in the top after its tree's hold repair (T17b), 3.95% after T14's hold ECO | P7, P6, T17b, T14 ECO |
 | core_clk tree | 600 ps insertion, 100 ps skew | 697.4 ps mean and 142.7 ps skew over both levels at SS in flat timing of the routed top (T17b); 709.8 ps and 295.2 ps with B5 (T18) | T17b, T18 |
-| ch_clk trees | 350 ps insertion, 80 ps skew | 383.8 ps and 96.5 ps at SS in flat timing of T17b, with P3; mean register arrival 321.6 ps at SS in P6 (the clock-arrival stage) | T17b, P6 |
-| SLVT share | at most 28% of cells a level | 11.7% in the routed partition (P6), 12.6% in the routed top (T17b) | P6, T17b |
-| Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% on VDD and 0.283% on VSS in its sign-off run, fed over its M6 pins (P6), 0.67% fed only at the top's M7 crossings (R9, on P2); top as routed: 1.643% on VDD and 1.935% on VSS in sign-off's ir check (T18), not measured in T17b, whose feed points came from T18's grid; 2.949% and 3.512% in the own routed analysis of T14 | P6, R9, T18, T14 |
+| ch_clk trees | 350 ps insertion, 80 ps skew | 383.8 ps and 96.5 ps at SS in flat timing of T17b, with P3; mean register arrival 321.8 ps at SS in P7 (the clock-arrival stage) | T17b, P7 |
+| SLVT share | at most 28% of cells a level | 11.6% in the routed partition (P7), 12.6% in the routed top (T17b) | P7, T17b |
+| Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% on VDD and 0.283% on VSS in its sign-off run, fed over its M6 pins (P7, as P6), 0.67% fed only at the top's M7 crossings (R9, on P2); top as routed: 1.643% on VDD and 1.935% on VSS in sign-off's ir check (T18), not measured in T17b, whose feed points came from T18's grid; 2.949% and 3.512% in the own routed analysis of T14 | P7, R9, T18, T14 |
 
 Runs and their records are in `runs/`, with the table of runs in "Runs". The
 documents in `doc/` are the "Anantapur-HDM specification" (with its floorplan and
@@ -102,14 +100,20 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   converge (records T16 and B6).
 - The top is 1.5 times the sign-off's size bar (84,207 cells against 57,000 in T17b),
   mostly in the request buffer (records A1 and T3).
-- The partition of P6 misses hold by 9.3 ps at FF in shift on one scan input, which its
-  ECO stage's own extraction read at +1.8 ps, and the ch_clk port-register skew by 5.6
-  ps, which P3 met. Its signal slew (203 pins over at SS) and register clock-pin slew
-  (213.2 ps at TT) stay open, and its hold buffers take 8.13% of its cell area against
-  8% (record P6). On the branch `part`, P4 cleared both slews before the ECO but raised
-  the hold share to 8.69% and its ECO's routing did not converge, and P5's route stage
-  missed clean by 2 violations (records P4 and P5). Fed only at the top's M7 crossings,
-  its drop is 0.67% against 0.5% (record R9).
+- The partition's hold cells take 8.51% of its cell area against 8% in P7: 2,359 buffers
+  from the route stage's repair and 137 from the ECO's. Its signal slew (107 pins over at
+  SS) and register clock-pin slew (160.9 ps at TT) stay open (record P7). On the branch
+  `part`, P4 cleared both slews before the ECO but raised the hold share to 8.69% and its
+  ECO's routing did not converge, and P5's route stage missed clean by 2 violations
+  (records P4 and P5). Fed only at the top's M7 crossings, its drop is 0.67% against
+  0.5% (record R9).
+- Shift mode across the levels: the partition's views carry the shift mode's scan_clk
+  arcs from P7 on, and the top's flow builds and times the scan_clk branches to the
+  partitions from T20 on, so the channel-side chain ends (`scan_in` and `scan_out`
+  [2N+1]) are timed in shift. No routed top has been timed this way yet. `make
+  flat-timing` times both modes flat from T20 on, and has not yet run on a routed top.
+  The flow's shift-mode sessions hold scan_en at the scan flops' SE pins, because a
+  clock gate whose SE is held at 1 passes no rising edge in OpenSTA.
 - The 64 request credits keep at most 64 of the write buffer's 512 lines in use (the
   testbench's held-writes test, `make held-writes`), so the buffer's handling of a bank
   without a free line cannot be reached from the ports, and mutants there survive.
@@ -128,7 +132,7 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 
 ## RTL freeze
 
-The RTL is frozen (specification, section RTL freeze). Four changes have been made since.
+The RTL is frozen (specification, section RTL freeze). Five changes have been made since.
 Two are for the request buffer's clock-gate enables: registered list flags, after T13 missed
 them by 457.9 ps (record B4), and row writes for every valid lane, after T14's sign-off
 missed the row gates by 320.2 ps (record B5, checked by the bench, a checker bound into
@@ -140,6 +144,10 @@ The fourth, B7, frees a partition's staging line, and returns its credit, when i
 write's second half enters the output slice rather than when it is read from staging,
 after the testbench's held-writes test failed (record B7, checked by the bench and
 `make held-writes`).
+The fifth, B8, makes the link receiver's replay timer fire at or past REPLAY_TIMEOUT,
+which a write or a configuration reset can lower below the running count; with an
+equality compare the replay requests stopped for 65,036 cycles (record B8, checked by
+`test=crc_replay`, which fails on the earlier RTL).
 An RTL change now needs a reason from a report, a review finding or a failing test, and `make ci` runs the
 bench, coverage (90% of lines and branches) and mutants on both levels for every
 change.
@@ -158,7 +166,8 @@ and runs the floorplan check on the placed partition. It took 14 minutes on 15
 cores. The Murphi models run outside it with `make model`.
 
 `make handoff` writes the hand-off views of each level into `build/handoff/LEVEL`: the
-GDS, the LEF, Liberty views at the slow, typical and fast corners, the gate netlist, the
+GDS, the LEF, Liberty views at the slow, typical and fast corners (the functional arcs with
+the shift mode's scan_clk pin and arcs), the gate netlist, the
 SPEF, and the SDC of the functional and shift modes. The SDC files are written from the
 routed layout with the reference registers of their port delays named, and a net that
 shares its name with its clock buffer carries a `_net` suffix in the netlist and the SPEF
