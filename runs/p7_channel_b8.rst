@@ -101,7 +101,9 @@ Sign-off
 partition's rows in ``runs/signoff.csv``. slack and clocks failed only on their pending
 rows for P6's shift hold miss and ch_clk port skew, which P7 meets, so both rows are
 removed. electrical and the register clock-pin slew stay open on their rows, with fewer
-pins than P6.
+pins than P6. With the two rows removed, ``--only slack,clocks,electrical`` (run
+``build/signoff_runs/p7_pending``) passes slack and leaves clocks and electrical open,
+so a whole run would end SIGNOFF OPEN.
 
 Own checks
 ----------

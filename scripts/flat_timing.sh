@@ -173,66 +173,69 @@ if [[ ! $top_stage =~ ^(5_cts|6_route|6_eco|6_final)$ ]]; then
   failed=1
 fi
 
-# one sta session a corner
-for corner in slow fast; do
-  log=$work/sta_$corner.log
-  start=$(date +%s)
-  FLAT_CORNER=$corner FLAT_LIBS="$work/libs_top.txt $work/libs_channel.txt" FLAT_CHANNEL_NETLIST=$work/channel.v \
-    FLAT_TOP_NETLIST=$work/top.v FLAT_TOP_SPEF=$work/top.spef FLAT_CHANNEL_SPEF=$work/channel.spef \
-    FLAT_SDC=$root/constraints/anantapur_hdm.func.sdc \
-    timeout "$timeout" sta -no_init -no_splash -threads 1 -exit "$root/scripts/flat_timing.tcl" > "$log" 2>&1
-  status=$?
-  note "$corner: sta $(( $(date +%s) - start )) s"
-  if [[ $status -eq 124 ]]; then
-    note "$corner: timed out after $timeout s"
-    finish 1
-  fi
-  if [[ $status -ne 0 ]] || ! grep -q "^FLAT DONE $corner" "$log"; then
-    note "$corner: sta failed (exit $status)"
-    grep -E '^FLAT ERROR|Error' "$log" | head -5 | tee -a "$report"
-    finish 1
-  fi
+# one sta session a mode and corner
+for mode in func shift; do
+  for corner in slow fast; do
+    log=$work/sta_${mode}_$corner.log
+    start=$(date +%s)
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS="$work/libs_top.txt $work/libs_channel.txt" \
+      FLAT_CHANNEL_NETLIST=$work/channel.v FLAT_TOP_NETLIST=$work/top.v FLAT_TOP_SPEF=$work/top.spef \
+      FLAT_CHANNEL_SPEF=$work/channel.spef FLAT_SDC=$root/constraints/anantapur_hdm.$mode.sdc \
+      timeout "$timeout" sta -no_init -no_splash -threads 1 -exit "$root/scripts/flat_timing.tcl" > "$log" 2>&1
+    status=$?
+    note "$mode $corner: sta $(( $(date +%s) - start )) s"
+    if [[ $status -eq 124 ]]; then
+      note "$mode $corner: timed out after $timeout s"
+      finish 1
+    fi
+    if [[ $status -ne 0 ]] || ! grep -q "^FLAT DONE $mode $corner" "$log"; then
+      note "$mode $corner: sta failed (exit $status)"
+      grep -E '^FLAT ERROR|Error' "$log" | head -5 | tee -a "$report"
+      finish 1
+    fi
+  done
 done
 
 # every driver that loads something must carry parasitics, or the figures are partial
-read -r _ _ unannotated _ dangling < <(grep -m1 '^FLAT UNANNOTATED ' "$work/sta_slow.log")
+read -r _ _ unannotated _ dangling < <(grep -m1 '^FLAT UNANNOTATED ' "$work/sta_func_slow.log")
 if [[ -z ${unannotated:-} ]]; then
   note "no parasitic annotation figure"
   finish 1
 fi
 note "drivers without parasitics: $unannotated, besides $dangling that drive nothing"
 if [[ $unannotated -gt 0 ]]; then
-  grep '^FLAT UNANNOTATED DRIVER' "$work/sta_slow.log" | sed 's/^FLAT UNANNOTATED DRIVER /  /' | tee -a "$report"
+  grep '^FLAT UNANNOTATED DRIVER' "$work/sta_func_slow.log" | sed 's/^FLAT UNANNOTATED DRIVER /  /' | tee -a "$report"
   failed=1
 fi
 
 # slack by group
 note ""
-note "$(printf '%-6s %-6s %-14s %10s %12s %9s  %s' corner check group 'wns ps' 'tns ps' violators 'worst endpoint')"
+note "$(printf '%-6s %-6s %-6s %-14s %10s %12s %9s  %s' mode corner check group 'wns ps' 'tns ps' violators 'worst endpoint')"
 groups=0
-while read -r _ _ corner check group wns tns violators endpoint; do
+while read -r _ _ mode corner check group wns tns violators endpoint; do
   groups=$((groups + 1))
-  note "$(printf '%-6s %-6s %-14s %10s %12s %9s  %s' "$corner" "$check" "$group" "$wns" "$tns" "$violators" "$endpoint")"
+  note "$(printf '%-6s %-6s %-6s %-14s %10s %12s %9s  %s' "$mode" "$corner" "$check" "$group" "$wns" "$tns" "$violators" "$endpoint")"
   if awk -v s="$wns" 'BEGIN { exit !(s < 0) }'; then
     failed=1
   fi
-done < <(grep -h '^FLAT SLACK' "$work/sta_slow.log" "$work/sta_fast.log")
+done < <(grep -h '^FLAT SLACK' "$work"/sta_{func,shift}_{slow,fast}.log)
 for corner in slow fast; do
-  for group in core_clk cfg_clk ch_clk0 ch_clk7; do
-    if ! grep -q "^FLAT SLACK $corner [a-z]* $group " "$work/sta_$corner.log"; then
-      note "$corner: no paths in group $group"
+  for group in func:core_clk func:cfg_clk func:ch_clk0 func:ch_clk7 shift:scan_clk; do
+    if ! grep -q "^FLAT SLACK ${group%%:*} $corner [a-z]* ${group#*:} " "$work/sta_${group%%:*}_$corner.log"; then
+      note "${group%%:*} $corner: no paths in group ${group#*:}"
       failed=1
     fi
   done
 done
 
 # clock trees
+# the insertion and skew targets are those of the functional clocks; scan_clk's tree is reported
 note ""
-note "$(printf '%-6s %-10s %-10s %8s %9s %9s %9s %9s' corner clock level registers 'mean ps' 'min ps' 'max ps' 'skew ps')"
+note "$(printf '%-6s %-6s %-10s %-10s %8s %9s %9s %9s %9s' mode corner clock level registers 'mean ps' 'min ps' 'max ps' 'skew ps')"
 clocks=0
-while read -r _ _ corner clock where registers mean least most skew; do
+while read -r _ _ mode corner clock where registers mean least most skew; do
   clocks=$((clocks + 1))
-  note "$(printf '%-6s %-10s %-10s %8s %9s %9s %9s %9s' "$corner" "$clock" "$where" "$registers" "$mean" "$least" "$most" "$skew")"
+  note "$(printf '%-6s %-6s %-10s %-10s %8s %9s %9s %9s %9s' "$mode" "$corner" "$clock" "$where" "$registers" "$mean" "$least" "$most" "$skew")"
   [[ $where == both ]] || continue
   case $clock in
     core_clk) target=$core_insertion; limit=$core_skew ;;
@@ -248,7 +251,7 @@ while read -r _ _ corner clock where registers mean least most skew; do
     note "  $clock insertion $mean ps at $corner, target $target ps"
     failed=1
   fi
-done < <(grep -h '^FLAT CLOCK' "$work/sta_slow.log" "$work/sta_fast.log")
+done < <(grep -h '^FLAT CLOCK' "$work"/sta_{func,shift}_{slow,fast}.log)
 if [[ $groups -eq 0 || $clocks -eq 0 ]]; then
   note "no slack or clock figures"
   finish 1

@@ -4,6 +4,7 @@ proc fail {message} {
 }
 
 set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
 set side [dict get {slow max fast min} $corner]
 
 # both levels' libraries, the partitions' abstracts left out
@@ -33,11 +34,26 @@ read_sdc $::env(FLAT_SDC)
 # partition constraints that the top's SDC leaves to the abstract
 # Each partition's core_clk and ch_clk meet only in its Gray pointers and two-flop synchronizers, so the
 # partition's crossing bound and its hold exclusion apply to the matching pair of top clocks.
-foreach clock [get_clocks ch_clk*] {
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $clock
-  set_max_delay 1000 -ignore_clock_latency -from $clock -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to $clock
-  set_false_path -hold -from $clock -to [get_clocks core_clk]
+if {$mode eq "func"} {
+  foreach clock [get_clocks ch_clk*] {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $clock
+    set_max_delay 1000 -ignore_clock_latency -from $clock -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to $clock
+    set_false_path -hold -from $clock -to [get_clocks core_clk]
+  }
+}
+
+# shift mode at the scan flops
+# A clock gate whose SE is held at 1 passes no rising edge in OpenSTA, so scan_en is held at the scan flops'
+# SE pins instead, and the registers behind the gates stay timed.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  if {[llength $scan_enables] == 0} {
+    fail "no scan flop to hold in shift mode"
+  }
+  set_case_analysis 1 $scan_enables
+  puts "FLAT SCAN ENABLES [llength $scan_enables]"
 }
 # the register files have a typical view only, so they carry twice the margin
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
@@ -104,8 +120,8 @@ foreach group $groups {
     set tns [expr {$tns + [get_property $path slack]}]
     incr violators
   }
-  puts [format "FLAT SLACK %s %s %s %.1f %.1f %d %s" $corner [dict get {max setup min hold} $side] [string map {" " _} $group] \
-    $wns $tns $violators $endpoint]
+  puts [format "FLAT SLACK %s %s %s %s %.1f %.1f %d %s" $mode $corner [dict get {max setup min hold} $side] \
+    [string map {" " _} $group] $wns $tns $violators $endpoint]
 }
 report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -digits 1
 
@@ -144,8 +160,8 @@ foreach key [lsort [dict keys $arrivals]] {
   set least [tcl::mathfunc::min {*}$times]
   set most [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  puts [format "FLAT CLOCK %s %s %s %d %.1f %.1f %.1f %.1f" $corner {*}$key [llength $times] \
+  puts [format "FLAT CLOCK %s %s %s %s %d %.1f %.1f %.1f %.1f" $mode $corner {*}$key [llength $times] \
     [sta::time_sta_ui $mean] [sta::time_sta_ui $least] [sta::time_sta_ui $most] [sta::time_sta_ui [expr {$most - $least}]]]
 }
 puts "FLAT SKIPPED $skipped"
-puts "FLAT DONE $corner"
+puts "FLAT DONE $mode $corner"
