@@ -87,6 +87,7 @@ proc centre {box} {
 lassign [centre [$port getBBox]] port_x port_y
 set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
 set branches {}
+set leaves {}
 foreach iterm $partition_pins {
   set inst [$iterm getInst]
   lassign [centre [$iterm getBBox]] x y
@@ -99,11 +100,16 @@ foreach iterm $partition_pins {
   [$leaf findITerm A] connect $port_net
   [$leaf findITerm Y] connect $leaf_net
   $iterm connect $leaf_net
-  repeat_wire $leaf $port_x $port_y $x $y $name 60.0
   lappend branches $iterm $name
+  lappend leaves $leaf $x $y $name
 }
-$port_net setSigType CLOCK
 global_connect
+estimate_parasitics -placement
+
+# the repeaters go in once the edits by odb are estimated, or insert_buffer finds the parasitics inconsistent
+foreach {leaf x y name} $leaves {
+  repeat_wire $leaf $port_x $port_y $x $y $name 60.0
+}
 estimate_parasitics -placement
 
 # branch delay
@@ -142,9 +148,10 @@ estimate_parasitics -placement
 
 # shift hold repair
 # The functional session repairs the chains with scan_en free, but not the partitions' channel-side chain
-# ends, whose scan_clk arcs the functional SDC leaves unclocked.
+# ends, whose scan_clk arcs the functional SDC leaves unclocked. A 5 ps margin covers legalization, which
+# left 88 endpoints up to 9.5 ps short at FF after a repair without one (T20).
 unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 5
 set_dont_use {HB*xp67_ASAP7*}
 legalize_cells
 optimize_mirroring
@@ -159,7 +166,7 @@ set report $reports/5_cts_scan_clock.rpt
 set lines {}
 foreach corner {slow fast} {
   lassign [partition_tree scan_clk $corner] least most
-  set mean [expr {1e12 * [mean_clock_arrival scan_clk $corner]}]
+  set mean [mean_clock_arrival scan_clk $corner]
   lappend lines [format "%s: top registers at %.1f ps" $corner $mean]
   foreach {iterm leaf_net} $branches {
     set inst [[$iterm getInst] getName]
@@ -178,6 +185,7 @@ tee -file $report -append report_hold_buffers
 set chain_inputs [get_ports [lmap channel {0 1 2 3 4 5 6 7} { format "scan_in\[%d\]" [expr {2 * $channel + 1}] }]]
 set chain_outputs [get_ports [lmap channel {0 1 2 3 4 5 6 7} { format "scan_out\[%d\]" [expr {2 * $channel + 1}] }]]
 foreach {delay corner} {min fast max slow} {
-  tee -file $report -append {report_checks -path_delay $delay -from $chain_inputs -corner $corner}
-  tee -file $report -append {report_checks -path_delay $delay -to $chain_outputs -corner $corner}
+  tee -file $report -append [list report_checks -path_delay $delay -from $chain_inputs -corner $corner]
+  tee -file $report -append [list report_checks -path_delay $delay -to $chain_outputs -corner $corner]
 }
+tee -file $report -append {report_worst_paths 5 min}
