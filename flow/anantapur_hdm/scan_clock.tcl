@@ -113,21 +113,20 @@ foreach {leaf x y name} $leaves {
 estimate_parasitics -placement
 
 # branch delay
-# A partition's scan flops line up with the top's when its pin is reached at the top's mean register
-# arrival less the partition's own scan_clk tree. Early pins are delayed a batch at a time.
-set flops [expr {1e-12 * [mean_clock_arrival scan_clk slow]}]
-lassign [partition_tree scan_clk slow] least most
-set target [expr {$flops - 0.5e-12 * ($least + $most)}]
-utl::report [format "scan_clk: top registers at %.1f ps, partition tree %.1f to %.1f ps, pin target %.1f ps" \
-  [expr {1e12 * $flops}] $least $most [expr {1e12 * $target}]]
+# A partition's own shift mode times its scan_clk and core_clk pins from one edge, so its Gray pointers and
+# synchronizers hold only if the top delivers scan_clk to both pins at once. Early pins are delayed to the
+# arrival at the partition's core_clk pin, a batch at a time. Aimed at the top registers' mean less the
+# partition's tree instead (T20's second run), the scan_clk pins came about 130 ps ahead of the core_clk
+# pins at FF, and flat timing missed shift hold by 37.6 ps from the freed pointer into its synchronizer.
 set delay_count 0
 for {set round 0} {$round < 4} {incr round} {
   set added 0
   foreach {iterm leaf_net} $branches {
-    set pin [[$iterm getInst] getName]/scan_clk
-    set arrival [arrival_at $pin scan_clk slow]
-    if {$arrival eq ""} {
-      utl::error FLW 921 "scan_clk does not reach $pin"
+    set inst [[$iterm getInst] getName]
+    set arrival [arrival_at $inst/scan_clk scan_clk slow]
+    set target [arrival_at $inst/core_clk scan_clk slow]
+    if {$arrival eq "" || $target eq ""} {
+      utl::error FLW 921 "scan_clk does not reach both clock pins of $inst"
     }
     set location [lmap value [centre [$iterm getBBox]] { expr {double($value) / $dbu} }]
     for {set index 0} {$index < int(($target - $arrival) / 18e-12)} {incr index} {
@@ -171,9 +170,10 @@ foreach corner {slow fast} {
   foreach {iterm leaf_net} $branches {
     set inst [[$iterm getInst] getName]
     set pin [expr {1e12 * [arrival_at $inst/scan_clk scan_clk $corner]}]
+    set core [expr {1e12 * [arrival_at $inst/core_clk scan_clk $corner]}]
     set inner [expr {$pin + ($least + $most) / 2}]
-    lappend lines [format "%-16s %-6s pin %8.1f ps, partition mean %8.1f ps, offset %8.1f ps" $inst $corner \
-      $pin $inner [expr {$inner - $mean}]]
+    lappend lines [format "%-16s %-6s scan_clk pin %8.1f ps, core_clk pin %8.1f ps, apart %6.1f ps, channel side %8.1f ps" \
+      $inst $corner $pin $core [expr {$pin - $core}] $inner]
   }
 }
 set file [open $report w]
