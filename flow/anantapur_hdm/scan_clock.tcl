@@ -110,16 +110,19 @@ estimate_parasitics -placement
 foreach {leaf x y name} $leaves {
   repeat_wire $leaf $port_x $port_y $x $y $name 60.0
 }
+legalize_cells
 estimate_parasitics -placement
 
 # branch delay
 # A partition's own shift mode times its scan_clk and core_clk pins from one edge, so its Gray pointers and
 # synchronizers hold only if the top delivers scan_clk to both pins at once. Early pins are delayed to the
-# arrival at the partition's core_clk pin, a batch at a time. Aimed at the top registers' mean less the
-# partition's tree instead (T20's second run), the scan_clk pins came about 130 ps ahead of the core_clk
-# pins at FF, and flat timing missed shift hold by 37.6 ps from the freed pointer into its synchronizer.
+# arrival at the partition's core_clk pin, at most four at a time, beside the legalized leaf buffer. Aimed at
+# the top registers' mean less the partition's tree instead (T20's second run), the scan_clk pins came about
+# 130 ps ahead of the core_clk pins at FF, and flat timing missed shift hold by 37.6 ps from the freed pointer
+# into its synchronizer. Stacked at the pins, in the strips that have no rows, T20's third run took 119
+# buffers, which legalization then spread, and the pins ended 53 to 133 ps late at SS.
 set delay_count 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
   set added 0
   foreach {iterm leaf_net} $branches {
     set inst [[$iterm getInst] getName]
@@ -128,8 +131,9 @@ for {set round 0} {$round < 4} {incr round} {
     if {$arrival eq "" || $target eq ""} {
       utl::error FLW 921 "scan_clk does not reach both clock pins of $inst"
     }
-    set location [lmap value [centre [$iterm getBBox]] { expr {double($value) / $dbu} }]
-    for {set index 0} {$index < int(($target - $arrival) / 18e-12)} {incr index} {
+    set leaf [[[$block findNet $leaf_net] getFirstOutput] getInst]
+    set location [lmap value [$leaf getLocation] { expr {double($value) / $dbu} }]
+    for {set index 0} {$index < min(4, int(($target - $arrival) / 18e-12 + 0.5))} {incr index} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $leaf_net] \
         -location $location -buffer_name scan_clock_delay_$delay_count
       incr delay_count
