@@ -1,0 +1,114 @@
+T20: top with B8 and P7, scan_clk branches built as a clock
+===========================================================
+
+T20 is the top built from synthesis on ``main`` with the RTL of B8 against the views of
+P7 (record P7), which carry the shift mode's scan_clk arcs. ``make top-grt`` ran with 10
+threads on CPUs 0 to 9. Two flow changes come with it:
+
+- The tree stage finds each clock mux past the buffers on its port net. In T19 the
+  tree builder's net repair had put a buffer there and core_clk's delay went in ahead of
+  the mux. T20's tree put both of core_clk's delay buffers behind its mux (617.3 ps at
+  the registers) and 15 behind cfg_clk's (635.0 ps).
+- A new stage after the tree (``scan_clock.tcl``, a session with the shift SDC) builds
+  the partitions' scan_clk branches as a clock. The port net reached the partitions'
+  pins through placement's signal buffers and was timed in neither mode. The stage
+  takes the pins off that net, gives each partition a leaf buffer with a repeater every
+  60 um back to the port (1 to 7 repeaters over 106 to 424 um), and delays each branch
+  until the partition's scan_clk pin is reached when its core_clk pin is, since the
+  partition's own shift mode times both pins from one edge. It then repairs shift hold
+  with a 5 ps margin. It holds scan_en at the 14,434 scan flops' SE pins, because a clock
+  gate held at SE 1 passes no rising edge in OpenSTA.
+
+The top's func SDC now holds scan_clk low by case analysis, since the views clock the
+partitions' scan_clk pins (``make ci`` on 543f5fc passes with it). Placement, legalization
+and the tree ran with the SDC before that line, the stages from the scan-clock stage on
+with it.
+
+The scan-clock stage ran five times on the tree's database, each rerun with a fix:
+
+.. list-table:: Runs of the scan-clock stage
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Fix that followed
+   * - 1
+     - stopped in ``insert_buffer`` on inconsistent parasitics (EST-0104)
+     - repeaters only after the odb edits are estimated
+   * - 2
+     - shift hold repaired without a margin, 88 endpoints up to 9.5 ps short at FF after
+       legalization; stopped on a report
+     - a 5 ps margin; the report's path type substituted
+   * - 3
+     - pins aimed at the top registers' mean less the partition's tree (366.0 ps at SS),
+       which left them about 130 ps ahead of the core_clk pins at FF; flat timing missed
+       shift hold by 37.6 ps on 43 endpoints, from u_chan6's freed pointer into its
+       synchronizer
+     - pins aimed at the arrival at the partition's core_clk pin
+   * - 4
+     - 119 delay buffers stacked at the pins, in the strips that have no rows;
+       legalization spread them, and the pins ended 53 to 133 ps after the core_clk pins
+       at SS
+     - delay buffers beside the legalized leaf buffer, at most four a round
+   * - 5
+     - 96 delay buffers; the scan_clk pins 8.2 to 47.0 ps after the core_clk pins at SS
+       and 22.6 to 54.2 ps at FF
+     - \-
+
+Placement and tree
+------------------
+
+.. list-table:: Slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - T19
+     - T20
+   * - Stage times, place and legalize
+     - 51 min and 6 min (8 threads)
+     - 35 min and 5 min (10 threads)
+   * - core_clk after the tree, mean and skew
+     - 656.3 ps, 142.6 ps
+     - 649.3 ps, 152.0 ps
+   * - cfg_clk mean
+     - 652.0 ps
+     - 640.5 ps
+   * - Setup after the tree, WNS and failing endpoints
+     - -294.4 ps, 1,033
+     - -309.9 ps, 3,019
+   * - Hold after the tree at SS
+     - -15.7 ps
+     - -14.2 ps on 229
+
+.. list-table:: Shift mode after the scan-clock stage, fifth run (``5_cts_scan_clock.rpt``)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Top registers' mean scan_clk arrival
+     - 725.8 ps
+     - 414.1 ps
+   * - Partitions' scan_clk pins after their core_clk pins
+     - 8.2 to 47.0 ps
+     - 22.6 to 54.2 ps
+   * - Shift hold WNS
+     - +2.7 ps
+     - -4.2 ps on 3 endpoints
+
+The fifth run put in 1,518 shift hold buffers for 1,358 endpoints under the margin, the
+worst at ``u_chan6/mc_ready`` (-86.8 ps at first): the partition's output-slice registers
+(``skid_valid``, ``mc_valid``) are in no chain, so their functional inputs are captured in
+shift too. The top's hold buffers come to 7,444 (4.60% of the cell area, against 10%).
+
+Flat timing of the fifth run's database (``make flat-timing`` with ``TOP_ODB`` on
+``5_cts.odb``, top parasitics estimated from placement) misses shift hold at FF by 105.7
+ps on 131 endpoints, the worst from a partition's request-queue write pointer into its
+synchronizer's first stage (``u_chan5/request_queue/gen_write_sync[7].write_sync``). These
+paths cross from the core_clk side to the ch_clk side inside a partition, where a partition
+view has no arc, so only a flat run sees them. The scan_clk pins arrive after the core_clk
+pins by up to 54.2 ps at FF, and the two branches from the port share no cell, so the 5%
+derates of about 340 ps of branch count against each other. In the third run, with the
+scan_clk pins early, the misses were in the other direction (-37.6 ps). The synchronizers'
+first stages are in no chain. Func-mode flat timing of the same database reads setup -440.5
+ps at SS before the repair stage, and hold -14.6 ps at FF on 317 endpoints.

@@ -110,8 +110,12 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 - Shift mode across the levels: the partition's views carry the shift mode's scan_clk
   arcs from P7 on, and the top's flow builds and times the scan_clk branches to the
   partitions from T20 on, so the channel-side chain ends (`scan_in` and `scan_out`
-  [2N+1]) are timed in shift. No routed top has been timed this way yet. `make
-  flat-timing` times both modes flat from T20 on, and has not yet run on a routed top.
+  [2N+1]) are timed in shift; in T20 they hold by +55.4 ps and more at FF before routing.
+  `make flat-timing` times both modes flat from T20 on. On T20 before routing it misses
+  shift hold by 105.7 ps at FF on 131 paths inside the partitions, from the core-side
+  pointers into the ch-side synchronizers' first stages, which no partition view shows:
+  the top delivers scan_clk to a partition's scan_clk pin up to 54.2 ps after its
+  core_clk pin, on a branch that shares no cell with the core_clk tree (record T20).
   The flow's shift-mode sessions hold scan_en at the scan flops' SE pins, because a
   clock gate whose SE is held at 1 passes no rising edge in OpenSTA.
 - The 64 request credits keep at most 64 of the write buffer's 512 lines in use (the
