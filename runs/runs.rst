@@ -331,6 +331,17 @@ the stage was not reached.
      - 0 after routing, 0 after the ECO
      - 3,008 um2 of cells, 2,496 hold cells (8.51%)
 
+   * - T20
+     - anantapur_hdm
+     - B8 against P7's views from synthesis, 10 threads; scan_clk branches built in shift,
+       both delay buffer groups behind the muxes; global route
+     - -210.3 (global-route parasitics), -112.5 after the repair stage
+     - -46.4 ns
+     - -129.4 at SS, -103.9 at FF, before the route stages' repair
+     - 2 by area, 235 in all
+     - \-
+     - 16,726 um2 of standard cells, hold buffers 4.49%
+
    * - R9
      - hdm_channel
      - static drop on the routed layout of P2, 4.24 mV (0.67%) on VDD and 4.09 mV
@@ -379,3 +390,4 @@ Records
 - `T19: top with B7 and P6 <t19_top_b7.rst>`_
 - `B8: replay timer at or past a lowered limit <b8_replay_timer.rst>`_
 - `P7: partition at the 50% controller budget, with shift-mode views <p7_channel_b8.rst>`_
+- `T20: top with B8 and P7, scan_clk branches built as a clock <t20_top_b8.rst>`_

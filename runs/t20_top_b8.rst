@@ -67,6 +67,9 @@ Placement and tree
    * - Stage times, place and legalize
      - 51 min and 6 min (8 threads)
      - 35 min and 5 min (10 threads)
+   * - core_clk setup after legalization (``4_place_timing.rpt``)
+     - -7.0 ps on 2 endpoints
+     - -1.5 ps on 3 endpoints
    * - core_clk after the tree, mean and skew
      - 656.3 ps, 142.6 ps
      - 649.3 ps, 152.0 ps
@@ -112,3 +115,46 @@ derates of about 340 ps of branch count against each other. In the third run, wi
 scan_clk pins early, the misses were in the other direction (-37.6 ps). The synchronizers'
 first stages are in no chain. Func-mode flat timing of the same database reads setup -440.5
 ps at SS before the repair stage, and hold -14.6 ps at FF on 317 endpoints.
+
+Repair stage and global route
+-----------------------------
+
+.. list-table:: Slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - T19
+     - T20
+   * - Setup after the repair stage, WNS and failing endpoints (``5_repair_timing.rpt``)
+     - -106.3 ps, 35
+     - -112.5 ps, 454
+   * - Worst setup path after the repair stage
+     - ``lnk_flit_valid`` into the link receiver's port gate
+     - the same, then the configuration registers into the decoder's ``adjust_q``
+       (-74.0 ps)
+   * - Global route overflow by area (router total)
+     - 12 (102)
+     - 2 (235, 232 of it on M4)
+   * - Setup at global route, global-route parasitics (``6_grt_timing.rpt``)
+     - -104.4 ps, 643
+     - -210.3 ps, 1,447
+   * - Hold at global route, before any repair after the tree, SS and FF
+     - -52.6 ps, -70.1 ps
+     - -129.4 ps, -103.9 ps on 1,911
+   * - Electrical repair at global route
+     - 1,433 slew misses, 434 buffers
+     - 1,617 slew misses, 675 buffers in 1,258 nets
+   * - Hold buffers
+     - 2.87% after the tree
+     - 4.49% (7,366), with the shift repair's
+
+``make top-grt`` wrote ``6_grt.odb`` after 34 minutes in the stage. Its two overflow tiles
+lie at the top of the spine beside the write buffer near x 270 to 290 um, as T19's did.
+The same database timed with placement parasitics reads -87.5 ps at SS, at a cloned
+dispatch clock gate's enable, the link port gate (-82.1 ps), the write buffer's
+``pick_high`` and the decoder's ``adjust_q``, so global routing's detours cost about
+120 ps more than they did in T19. The cells are drawn in ``anantapur_hdm_t20_grt.png``.
+
+T20 was not taken on to detailed routing: its global route still overflows and setup is
+210 ps short on global-route parasitics, while detailed routing is started only without
+overflow and with timing nearly met.

@@ -27,11 +27,12 @@ is frozen, with five changes made since (section RTL freeze below).
   (100 pins), routing (968 markers), DRC (8 rules, 77 markers), LVS (90 shorts) and levels
   are open. Every miss is under its row in `signoff/pending`, and the run's figures are
   in `runs/signoff.csv`.
-- T20, the top with B8 against P7's views, is being built with the flow of T19 and two
-  changes: the tree stage finds each clock mux past the buffers on its port net, and a
-  new stage builds the partitions' scan_clk branches as a clock in shift mode (record
-  T20). T19, with B7, reached global route with setup at -104.4 ps on 643 endpoints and
-  an overflow of 12 tiles beside the write buffer (record T19).
+- T20, the top with B8 against P7's views, is built to global route with the flow of
+  T19 and two changes: the tree stage finds each clock mux past the buffers on its port
+  net, and a new stage builds the partitions' scan_clk branches as a clock in shift mode
+  (record T20). Its global route overflows by 2 tiles beside the write buffer (router
+  total 235) and misses setup by 210.3 ps on 1,447 endpoints on global-route
+  parasitics (T19: 12 tiles, -104.4 ps on 643), so it has not been routed.
 - The top's routing and DRC markers lie almost all at the bus register's gap, where
   detailed routing does not finish. Its setup misses come from the request buffer's
   dispatch select and from the skew between the register tree and the gated trees.
@@ -50,8 +51,8 @@ in "Runs".
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | B8 |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | B8 |
 | Partition setup, placed, slow corner | within about 5% of the period | +301.5 ps ch_clk, +372.7 ps core_clk | P1 |
-| Top setup, placed, slow corner | within about 5% of the period | -7.0 ps on 2 endpoints with B7 (T19); -0.1 ps with B6 (T17b); -60.0 ps on 103 endpoints with B5 (T16c) | T19, T17b, T16 |
-| Top global route | no overflow | 3 by area after the tree, over the write buffer (T17b); 90 by area with B5 (T16c, routed as T18) | T17b, T16 |
+| Top setup, placed, slow corner | within about 5% of the period | -1.5 ps on 3 endpoints with B8 (T20); -7.0 ps on 2 endpoints with B7 (T19); -0.1 ps with B6 (T17b) | T20, T19, T17b |
+| Top global route | no overflow | 2 by area beside the write buffer, router total 235 (T20); 12 by area (T19); 3 by area (T17b) | T20, T19, T17b |
 | Partition size | 22,000 cells planned | 12,082 after synthesis | P7 |
 | Top size | at most 57,000 cells (1.5 times the planned 38,000) | 84,207 without buffers and ties (T17b sign-off); 80,358 in T3 | T17b, T3, A1 |
 | Partition utilization at the floorplan | 53% | 53.9% | P1 |
