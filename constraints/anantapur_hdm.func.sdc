@@ -19,9 +19,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode holds scan_en low, so scan flops and clock-gate test enables take their functional inputs.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode holds scan_clk low. The partitions' views clock their scan_clk pins for shift mode only,
-# and in this mode each partition's own clock mux passes ch_clk.
+# Functional mode holds scan_clk low. The partitions' scan_clk pins take the muxed core clock, but their
+# views clock those pins for shift mode only, and in this mode each partition's own clock mux passes ch_clk,
+# so the pins are held low too.
 set_case_analysis 0 [get_ports scan_clk]
+set_case_analysis 0 [get_pins u_chan*/scan_clk]
 
 # port electrical
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

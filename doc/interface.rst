@@ -410,7 +410,14 @@ WRITE_AGE_LIMIT (64) are fixed in the partition.
      - ch_clk
      - outer
      - As ``mcN_*`` of the top, same names without N
-   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     -
+     - The top's muxed core clock, as on ``core_clk`` (scan_clk in shift mode);
+       the partition's own mux passes it to the channel side in shift mode only
+   * - ``scan_mode``, ``scan_en``
      - in
      - 1 each
      -

@@ -920,7 +920,10 @@ The modes are ``func`` and ``shift``. In shift mode ``scan_mode`` and
 ``scan_en`` are 1, each ``clock_mux`` selects scan_clk and only scan_clk is
 defined. The top muxes core_clk and cfg_clk near their roots, and each
 partition receives the top's muxed core_clk on its ``core_clk`` port and muxes
-its ``ch_clk`` itself. The clock gates are ICGx1_ASAP7_75t_R cells behind
+its ``ch_clk`` itself. The partition's ``scan_clk`` port takes the same muxed
+core_clk from the same tree branch, so that in shift mode its core and channel
+sides are clocked from one branch, as the partition's own shift timing
+assumes. The clock gates are ICGx1_ASAP7_75t_R cells behind
 ``clock_gate`` with SE on ``scan_en``, used on the port registers, the bus
 register, the line buffers, the dispatch registers and the entry arrays.
 
@@ -1354,7 +1357,7 @@ failing test, and names it. The landing checks run the bench, coverage (at
 least 90% of lines and branches) and the mutants at both levels on every
 change.
 
-Five such changes have been made since. Run T13 missed setup after its tree by
+Six such changes have been made since. Run T13 missed setup after its tree by
 457.9 ps at the request buffer's clock-gate enables, behind about 1,200 ps of
 logic from the list and queue counters (record T13). The request buffer now
 keeps three registers a list, loaded from the next counts: whether the list
@@ -1410,6 +1413,17 @@ The fifth makes the replay timer fire when it stands at or past REPLAY_TIMEOUT
 rather than only when it equals it, because a write or a configuration reset
 can lower the limit below the running count (section Replay). ``test=crc_replay``
 lowers it both ways in WAIT and fails on the earlier RTL (record B8).
+
+The sixth feeds each partition's ``scan_clk`` port from the top's muxed core
+clock instead of the ``scan_clk`` port, after flat timing of run T20 missed
+shift hold by 105.7 ps at FF on 131 paths inside the partitions, from their
+core-side pointers into their channel-side synchronizers. The top then
+reached each partition's two clock pins over branches that shared no cell,
+whose on-chip variation and offset counted against each other, while the
+partition's own shift timing clocks both pins from one edge. Both pins now
+hang on the partition's one leaf of the core_clk tree (record B9). In shift
+mode the muxed core clock is scan_clk, and in functional mode the partition's
+mux passes ch_clk, so no port behaves differently.
 
 Two items were open at the freeze and would be such changes. The top's size
 misses the sign-off's bar (80,358 cells against at most 57,000, record A1),

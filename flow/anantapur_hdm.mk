@@ -131,7 +131,7 @@ $(eval $(call top-stamp,final,$(TOP_BUILD)/6_$(TOP_FINAL_FROM).odb $(wildcard $(
 
 .PHONY: top-cts top-repair top-grt top-route top-eco top-final top-picture
 
-# the functional tree, then the partitions' scan_clk branches in a shift-mode session
+# the functional tree, then a shift-mode session that checks the partitions' clock pins and repairs shift hold
 top-cts: $(TOP_BUILD)/5_cts.odb
 $(TOP_BUILD)/5_cts_tree.odb: $(TOP_BUILD)/cts.inputs
 	$(call top-stage,cts,5_cts)

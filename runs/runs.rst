@@ -391,3 +391,4 @@ Records
 - `B8: replay timer at or past a lowered limit <b8_replay_timer.rst>`_
 - `P7: partition at the 50% controller budget, with shift-mode views <p7_channel_b8.rst>`_
 - `T20: top with B8 and P7, scan_clk branches built as a clock <t20_top_b8.rst>`_
+- `B9: partitions' scan_clk pins on the muxed core clock <b9_partition_scan_clock.rst>`_

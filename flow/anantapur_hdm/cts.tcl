@@ -45,16 +45,28 @@ foreach inst [$block getInsts] {
 # The write-buffer macros and the partitions leave core_clk while the tree is built, or the builder puts them
 # on a macro tree of their own, which clocked the macros well apart from the flops. Each is hung back
 # afterwards on the register tree, at the buffer whose arrival suits it.
+# A partition's scan_clk pin takes the muxed core clock too (specification, section Clocks), and leaves with
+# its core_clk pin, to hang on the same leaf.
 set clock_pins {fakeram_256x128 clk hdm_channel core_clk}
 set macro_pins {}
+set scan_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $clock_pins $master]} {
     continue
   }
   set iterm [$inst findITerm [dict get $clock_pins $master]]
-  lappend macro_pins $iterm [[$iterm getNet] getName]
+  set root [[$iterm getNet] getName]
+  lappend macro_pins $iterm $root
   $iterm disconnect
+  if {$master eq "hdm_channel"} {
+    set scan_pin [$inst findITerm scan_clk]
+    if {[$scan_pin getNet] eq "NULL" || [[$scan_pin getNet] getName] ne $root} {
+      utl::error FLW 916 "[$inst getName]/scan_clk is not on $root, the net of its core_clk pin"
+    }
+    dict set scan_pins [$inst getName] $scan_pin
+    $scan_pin disconnect
+  }
 }
 
 # tree
@@ -206,6 +218,12 @@ set leaves {}
 foreach {iterm root} $macro_pins {
   set inst [$iterm getInst]
   lassign [centre [$iterm getBBox]] x y
+  # a partition's leaf sits midway between its two clock pins, which lie on one edge
+  if {[dict exists $scan_pins [$inst getName]]} {
+    lassign [centre [[dict get $scan_pins [$inst getName]] getBBox]] scan_x scan_y
+    set x [expr {($x + $scan_x) / 2}]
+    set y [expr {($y + $scan_y) / 2}]
+  }
   set target [expr {[[$inst getMaster] getName] eq "hdm_channel" ? $partition_target : $flops - 50e-12}]
   set best ""
   set best_cost 1.0
@@ -235,6 +253,9 @@ foreach {iterm root} $macro_pins {
   [$leaf findITerm A] connect $best
   [$leaf findITerm Y] connect $leaf_net
   $iterm connect $leaf_net
+  if {[dict exists $scan_pins [$inst getName]]} {
+    [dict get $scan_pins [$inst getName]] connect $leaf_net
+  }
   lappend leaves $iterm $name $target
   set length [expr {double(abs($x - $best_x) + abs($y - $best_y)) / $dbu}]
   lappend repeat_jobs $leaf $best $best_x $best_y $x $y $name

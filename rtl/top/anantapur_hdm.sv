@@ -168,6 +168,9 @@ module anantapur_hdm (
 );
 
   // clock roots: scan_clk replaces the functional clocks in shift mode
+  // Each partition takes core_clock on both its core_clk and its scan_clk pins. In shift mode both carry
+  // scan_clk from one branch of the tree, so the partition's core and channel sides are clocked together, as
+  // its own shift timing assumes; in functional mode the partition's own mux passes ch_clk instead.
   logic core_clock;
   logic cfg_clock;
 
@@ -465,7 +468,7 @@ module anantapur_hdm (
     .mc_col     (mc0_col),
     .mc_wdata   (mc0_wdata),
     .mc_wecc    (mc0_wecc),
-    .scan_clk   (scan_clk),
+    .scan_clk   (core_clock),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[1:0]),
@@ -500,7 +503,7 @@ module anantapur_hdm (
     .mc_col     (mc1_col),
     .mc_wdata   (mc1_wdata),
     .mc_wecc    (mc1_wecc),
-    .scan_clk   (scan_clk),
+    .scan_clk   (core_clock),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3:2]),
@@ -535,7 +538,7 @@ module anantapur_hdm (
     .mc_col     (mc2_col),
     .mc_wdata   (mc2_wdata),
     .mc_wecc    (mc2_wecc),
-    .scan_clk   (scan_clk),
+    .scan_clk   (core_clock),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[5:4]),
@@ -570,7 +573,7 @@ module anantapur_hdm (
     .mc_col     (mc3_col),
     .mc_wdata   (mc3_wdata),
     .mc_wecc    (mc3_wecc),
-    .scan_clk   (scan_clk),
+    .scan_clk   (core_clock),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:6]),
@@ -605,7 +608,7 @@ module anantapur_hdm (
     .mc_col     (mc4_col),
     .mc_wdata   (mc4_wdata),
     .mc_wecc    (mc4_wecc),
-    .scan_clk   (scan_clk),
+    .scan_clk   (core_clock),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[9:8]),
@@ -640,7 +643,7 @@ module anantapur_hdm (
     .mc_col     (mc5_col),
     .mc_wdata   (mc5_wdata),
     .mc_wecc    (mc5_wecc),
-    .scan_clk   (scan_clk),
+    .scan_clk   (core_clock),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[11:10]),
@@ -675,7 +678,7 @@ module anantapur_hdm (
     .mc_col     (mc6_col),
     .mc_wdata   (mc6_wdata),
     .mc_wecc    (mc6_wecc),
-    .scan_clk   (scan_clk),
+    .scan_clk   (core_clock),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[13:12]),
@@ -710,7 +713,7 @@ module anantapur_hdm (
     .mc_col     (mc7_col),
     .mc_wdata   (mc7_wdata),
     .mc_wecc    (mc7_wecc),
-    .scan_clk   (scan_clk),
+    .scan_clk   (core_clock),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:14]),

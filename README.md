@@ -12,7 +12,7 @@ protected write data. It is built in ASAP7 for a 1.0 GHz core clock at SS, 0.63 
 ![Top anantapur_hdm after its clock tree, with its eight partitions (run T5)](runs/anantapur_hdm_t5_cts.png)
 
 The design is **not signed off**. Both levels are routed to GDS at full size, and the RTL
-is frozen, with five changes made since (section RTL freeze below).
+is frozen, with six changes made since (section RTL freeze below).
 
 - The partition with the current RTL (B8, whose partition is B7's) is routed clean at the
   specification's 50% controller-port budget, its hold repaired by the ECO stage, and
@@ -137,7 +137,7 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 
 ## RTL freeze
 
-The RTL is frozen (specification, section RTL freeze). Five changes have been made since.
+The RTL is frozen (specification, section RTL freeze). Six changes have been made since.
 Two are for the request buffer's clock-gate enables: registered list flags, after T13 missed
 them by 457.9 ps (record B4), and row writes for every valid lane, after T14's sign-off
 missed the row gates by 320.2 ps (record B5, checked by the bench, a checker bound into
@@ -153,6 +153,11 @@ The fifth, B8, makes the link receiver's replay timer fire at or past REPLAY_TIM
 which a write or a configuration reset can lower below the running count; with an
 equality compare the replay requests stopped for 65,036 cycles (record B8, checked by
 `test=crc_replay`, which fails on the earlier RTL).
+The sixth, B9, feeds each partition's `scan_clk` pin from the top's muxed core clock, on
+the leaf of its `core_clk` pin, after flat timing of T20 missed shift hold by 105.7 ps at
+FF inside the partitions between their core and channel sides, whose two pins the top
+clocked over branches that shared no cell (record B9, checked by the bench, coverage and
+mutants as before; no port behaves differently).
 An RTL change now needs a reason from a report, a review finding or a failing test, and `make ci` runs the
 bench, coverage (90% of lines and branches) and mutants on both levels for every
 change.
