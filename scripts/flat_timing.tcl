@@ -35,6 +35,10 @@ read_sdc $::env(FLAT_SDC)
 # Each partition's core_clk and ch_clk meet only in its Gray pointers and two-flop synchronizers, so the
 # partition's crossing bound and its hold exclusion apply to the matching pair of top clocks.
 if {$mode eq "func"} {
+  # The top's SDC holds the partitions' scan_clk pins low because their views clock those pins for shift mode
+  # only. Here the pins are hierarchical and carry the muxed core clock into the partition, where a case on
+  # them holds the whole net, core_clk pin and all; the partition's own mux passes ch_clk in this mode.
+  unset_case_analysis [get_pins [lmap partition $partitions { format %s/scan_clk $partition }]]
   foreach clock [get_clocks ch_clk*] {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $clock
     set_max_delay 1000 -ignore_clock_latency -from $clock -to [get_clocks core_clk]
