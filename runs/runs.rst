@@ -334,13 +334,29 @@ the stage was not reached.
    * - T20
      - anantapur_hdm
      - B8 against P7's views from synthesis, 10 threads; scan_clk branches built in shift,
-       both delay buffer groups behind the muxes; global route
-     - -210.3 (global-route parasitics), -112.5 after the repair stage
-     - -46.4 ns
-     - -129.4 at SS, -103.9 at FF, before the route stages' repair
+       both delay buffer groups behind the muxes; global route; then, at commit 4bb0326
+       in a worktree, eight routing passes (8 threads), final layout from the routed
+       database and whole sign-off (SIGNOFF FAIL, 19 pass)
+     - -210.3 (global-route parasitics), -112.5 after the repair stage; -242.5 routed
+       (sign-off)
+     - -46.4 ns at global route; -144.2 ns routed
+     - -129.4 at SS, -103.9 at FF at global route; -120.8 at SS, -109.3 at FF routed,
+       before any hold repair
      - 2 by area, 235 in all
+     - 909 after eight passes
+     - 16,726 um2 of standard cells, hold buffers 4.49%; 114,974 cells routed, SLVT
+       13.7%
+
+   * - T21
+     - anantapur_hdm
+     - B9 against P7's views from synthesis, 6 threads; both clock pins of each
+       partition on one leaf; global route
+     - -57.8 placed; -119.1 after the repair stage; -104.9 at global route
+     - -39.6 ns at global route
+     - -66.1 at SS, -78.8 at FF at global route, before any repair after the tree
+     - 18 by area, 280 in all
      - \-
-     - 16,726 um2 of standard cells, hold buffers 4.49%
+     - hold buffers 3.88%; flat shift hold -10.7 at FF after the tree (T20: -105.7)
 
    * - R9
      - hdm_channel
@@ -392,3 +408,4 @@ Records
 - `P7: partition at the 50% controller budget, with shift-mode views <p7_channel_b8.rst>`_
 - `T20: top with B8 and P7, scan_clk branches built as a clock <t20_top_b8.rst>`_
 - `B9: partitions' scan_clk pins on the muxed core clock <b9_partition_scan_clock.rst>`_
+- `T21: top with B9, partitions' clock pins on one leaf <t21_top_b9.rst>`_

@@ -1,18 +1,18 @@
 name,figure,value
 anantapur_hdm,bench_flit_latency_cycles,9
 anantapur_hdm,bench_req_per_kcycle,4000
-anantapur_hdm,cell_area_um2,16277.7
-anantapur_hdm,core_area_um2,134460
-anantapur_hdm,die_area_um2,136049
+anantapur_hdm,cell_area_um2,16726.3
+anantapur_hdm,core_area_um2,134930
+anantapur_hdm,die_area_um2,136521
 anantapur_hdm,excepted_endpoints,0
-anantapur_hdm,exceptions,5
-anantapur_hdm,hold_slack_ns,-0.340452
+anantapur_hdm,exceptions,6
+anantapur_hdm,hold_slack_ns,-0.120802
 anantapur_hdm,period_ns,1
-anantapur_hdm,power_mw,431.648
-anantapur_hdm,setup_slack_ns,-0.311757
-anantapur_hdm,synth_cells,95982
-anantapur_hdm,timed_endpoints,72772
-anantapur_hdm,wire_length_um,2.03162e+06
+anantapur_hdm,power_mw,92.847
+anantapur_hdm,setup_slack_ns,-0.242517
+anantapur_hdm,synth_cells,95851
+anantapur_hdm,timed_endpoints,75312
+anantapur_hdm,wire_length_um,2.13307e+06
 hdm_channel,bench_flit_latency_cycles,9
 hdm_channel,bench_req_per_kcycle,4000
 hdm_channel,cell_area_um2,3008.39

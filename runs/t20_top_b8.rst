@@ -155,6 +155,85 @@ dispatch clock gate's enable, the link port gate (-82.1 ps), the write buffer's
 ``pick_high`` and the decoder's ``adjust_q``, so global routing's detours cost about
 120 ps more than they did in T19. The cells are drawn in ``anantapur_hdm_t20_grt.png``.
 
-T20 was not taken on to detailed routing: its global route still overflows and setup is
-210 ps short on global-route parasitics, while detailed routing is started only without
-overflow and with timing nearly met.
+Detailed route, layout and sign-off
+-----------------------------------
+
+T20 was taken on to detailed routing although its global route still overflowed and
+setup was 210 ps short on global-route parasitics, against the practice of starting
+detailed routing only without overflow and with timing nearly met. It was the top with
+B8's RTL and P7's views that could reach a whole sign-off run within the session; T21
+(record T21) was started from synthesis beside it. The route stage ran in a worktree at commit 4bb0326
+with its own build folder (8 threads, CPUs 0 to 7, ``TOP_ROUTE_PASSES`` 8), and the
+layout was streamed from the routed database without the ECO's hold repair
+(``make top-final TOP_FINAL_FROM=route``), as T17b's was.
+
+.. list-table:: Detailed route (``6_route_*.rpt``), slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - T17b
+     - T20
+   * - Stage time
+     - \-
+     - 100 min (8 threads)
+   * - Router violations after passes 0 to 8
+     - 964
+     - 106,246, 44,548, 42,361, 7,127, 3,174, 1,839, 1,405, 1,168, 909
+   * - Violations by type
+     - \-
+     - 334 end-of-line keep-out, 324 shorts, 123 metal spacing, 72 end-of-line
+       spacing, 40 cut spacing, 16 cut shorts
+   * - Where they lie
+     - 928 at the bus register's gap (x 264 to 295 um)
+     - 510 at x 150 to 175 um, 330 at x 275 to 300 um, 47 at x 25 to 50 um
+   * - Setup, extracted
+     - -322.7 ps
+     - -242.5 ps on 3,494 endpoints, the write buffer's free-row search
+       (``pick_high`` into itself), then the request buffer's ``lane_entry`` into
+       a row clock gate (-226.0 ps)
+   * - Hold, SS and FF, before any hold repair
+     - -56.0 ps, -75.9 ps
+     - -120.8 ps, -109.3 ps on 1,724
+   * - core_clk mean and skew at the registers
+     - \-
+     - 665.2 ps and 214.6 ps at SS, the link receiver's port registers latest
+       (793.1 ps)
+   * - Cells, SLVT share, utilization
+     - 111,549 cells, 12.6%
+     - 114,974 cells, 13.7%, 60.1%
+
+The whole sign-off run (``signoff run signoff/anantapur_hdm.toml -j 8 --record``, run
+``t20_whole``, in the same worktree, CPUs 0 to 7) read:
+
+.. list-table:: Sign-off of T20
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size
+     - open: 84,121 cells, buffers and ties aside, against at most 57,000
+   * - slack
+     - fail, only on the pending row for output hold in shift, which T20 meets; open
+       otherwise: setup -242.5 ps at SS on 3,522 of 35,045 endpoints, -13.3 ps at TT
+       (``lnk_flit_valid`` into the port gate), output setup -100.3 ps on 39
+       (``lnk_crd_req[2]``); func hold -120.8 ps at SS, -103.0 ps at TT on 423,
+       -109.3 ps at FF on 1,554; shift hold -120.8 ps at SS on 111, -103.8 ps at TT on
+       408, -105.4 ps at FF on 1,545 (``mc7_ready`` into ``u_chan7/mc_ready``), all
+       before any hold repair
+   * - clocks
+     - open: core_clk port skew 115.3 ps at SS on 487 of 602 port registers
+       (``u_flit_rx/port_sof_q`` at 780.5 ps against a mean of 665.2 ps); register
+       clock-pin slew 188.4 ps at TT on 550 of 14,434 pins (the slot unpacker's data
+       registers)
+   * - electrical
+     - open: signal slew at 101 pins at SS, the worst 402.4 ps at the cfg_clk mux's
+       select input; 4 pins at TT and at FF in the write buffer
+   * - ir
+     - fail, only on the pending row for T17b's stopped drop analysis: the drop passes,
+       1.37% on VDD and 1.34% on VSS, fed at the 743 and 742 points of
+       ``power.sources``
+   * - drc
+     - open: 7 rules (M4 and M5 bends and spacing, V4 and V5 spacing), about 29
+       markers, near (158, 231) um and (293, 165) um
+   * - lvs
+     - open: 104 shorts, VDD and VSS among them, from the unfinished routing

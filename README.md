@@ -20,24 +20,28 @@ is frozen, with six changes made since (section RTL freeze below).
   sign-off run meets setup (+75.5 ps) and hold (+4.9 ps) and is open only on signal and
   register clock-pin slew once two pending rows that it met are removed (run `p7`). Its
   hold cells take 8.51% of its cell area against 8% (`make hold-record`).
-- The top's latest whole sign-off run is on T17b, the top with B6's RTL routed in eight
-  passes and streamed without hold repair (record B6, run `t17b_whole`): **SIGNOFF
-  FAIL**, 20 checks pass. The ir check stopped on feed points written for an older grid.
-  Size (84,207 cells), slack (setup -311.8 ps, hold -340.5 ps), clocks, electrical slew
-  (100 pins), routing (968 markers), DRC (8 rules, 77 markers), LVS (90 shorts) and levels
-  are open. Every miss is under its row in `signoff/pending`, and the run's figures are
-  in `runs/signoff.csv`.
-- T20, the top with B8 against P7's views, is built to global route with the flow of
-  T19 and two changes: the tree stage finds each clock mux past the buffers on its port
-  net, and a new stage builds the partitions' scan_clk branches as a clock in shift mode
-  (record T20). Its global route overflows by 2 tiles beside the write buffer (router
-  total 235) and misses setup by 210.3 ps on 1,447 endpoints on global-route
-  parasitics (T19: 12 tiles, -104.4 ps on 643), so it has not been routed.
-- The top's routing and DRC markers lie almost all at the bus register's gap, where
-  detailed routing does not finish. Its setup misses come from the request buffer's
-  dispatch select and from the skew between the register tree and the gated trees.
+- The top's latest whole sign-off run is on T20, the top with B8's RTL against P7's
+  views, routed in eight passes and streamed without hold repair, at commit 4bb0326
+  (record T20, run `t20_whole`): **SIGNOFF FAIL**, 19 checks pass. It failed ir and
+  slack only on two pending rows that it met (T17b's stopped drop analysis, now 1.37% on
+  VDD and 1.34% on VSS; output hold in shift), which are removed. Size (84,121 cells),
+  slack (setup -242.5 ps at SS, func hold -120.8 ps and shift hold -120.8 ps at SS before
+  any hold repair), clocks (core_clk port skew 115.3 ps), electrical slew (101 pins),
+  routing (909 markers), DRC (7 rules), LVS (104 shorts) and levels are open. Every miss
+  is under its row in `signoff/pending`, and the run's figures are in
+  `runs/signoff.csv`.
+- T21, the top with B9 (each partition's scan_clk pin on the leaf of its core_clk pin),
+  is built to global route on `main` (record T21): overflow 18 by area over the write
+  buffer (router total 280), setup -104.9 ps on 1,550 endpoints at SS on global-route parasitics (T20:
+  -210.3 ps). Flat timing after its tree misses shift hold by 10.7 ps at FF on 8
+  endpoints inside two partitions, against 105.7 ps on 131 for T20. Its detailed routing,
+  ECO and sign-off are still to come.
+- The top's routing and DRC markers lie at the bus register's gap and beside the
+  north-west partition's corner, where detailed routing does not finish. Its setup
+  misses come from the write buffer's free-row search, the request buffer's row clock
+  gates and dispatch select, and the skew between the register tree and the gated trees.
 
-Earlier runs, from the first placement (T1) to T18, are described in their records, listed
+Earlier runs, from the first placement (T1) to T19, are described in their records, listed
 in "Runs".
 
 ## Targets and results
@@ -51,18 +55,18 @@ in "Runs".
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | B8 |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | B8 |
 | Partition setup, placed, slow corner | within about 5% of the period | +301.5 ps ch_clk, +372.7 ps core_clk | P1 |
-| Top setup, placed, slow corner | within about 5% of the period | -1.5 ps on 3 endpoints with B8 (T20); -7.0 ps on 2 endpoints with B7 (T19); -0.1 ps with B6 (T17b) | T20, T19, T17b |
-| Top global route | no overflow | 2 by area beside the write buffer, router total 235 (T20); 12 by area (T19); 3 by area (T17b) | T20, T19, T17b |
+| Top setup, placed, slow corner | within about 5% of the period | -57.8 ps on 77 endpoints with B9 (T21); -1.5 ps on 3 endpoints with B8 (T20); -0.1 ps with B6 (T17b) | T21, T20, T17b |
+| Top global route | no overflow | 18 by area over the write buffer, router total 280, 271 of it on M4 (T21); 2 by area beside the write buffer, router total 235 (T20); 3 by area (T17b) | T21, T20, T17b |
 | Partition size | 22,000 cells planned | 12,082 after synthesis | P7 |
-| Top size | at most 57,000 cells (1.5 times the planned 38,000) | 84,207 without buffers and ties (T17b sign-off); 80,358 in T3 | T17b, T3, A1 |
+| Top size | at most 57,000 cells (1.5 times the planned 38,000) | 84,121 without buffers and ties (T20 sign-off); 84,207 in T17b; 80,358 in T3 | T20, T17b, T3, A1 |
 | Partition utilization at the floorplan | 53% | 53.9% | P1 |
 | Top channels between partitions | at most 12 um | 11.61 um | O2 |
-| Setup and hold in both modes at SS and FF, hold at TT | met | partition after its ECO: setup +75.5 ps at SS against the 50% controller budget, hold +4.9 ps at FF (P7 sign-off; P6 at 45%: +79.5 ps and -9.3 ps); top as routed, without hold repair: setup -311.8 ps at SS, func hold -192.2 ps at SS and -131.3 ps at FF, shift hold -340.5 ps at SS (T17b sign-off); top after T14's hold ECO: setup -320.2 ps, func hold -192.2 ps at SS, shift hold -266.0 ps at SS (T14 ECO) | P7, P6, T17b, T14 ECO |
-| Hold buffers | under 8% a partition, 10% at the top | 8.51% in the partition after its ECO, counting the ECO's delay cells (P7; P6: 8.13% without them); 2.83% in the top after its tree's hold repair (T17b), 3.95% after T14's hold ECO | P7, P6, T17b, T14 ECO |
-| core_clk tree | 600 ps insertion, 100 ps skew | 697.4 ps mean and 142.7 ps skew over both levels at SS in flat timing of the routed top (T17b); 709.8 ps and 295.2 ps with B5 (T18) | T17b, T18 |
+| Setup and hold in both modes at SS and FF, hold at TT | met | partition after its ECO: setup +75.5 ps at SS against the 50% controller budget, hold +4.9 ps at FF (P7 sign-off; P6 at 45%: +79.5 ps and -9.3 ps); top as routed, without hold repair: setup -242.5 ps at SS, func hold -120.8 ps at SS and -109.3 ps at FF, shift hold -120.8 ps at SS and -105.4 ps at FF (T20 sign-off; T17b: -311.8, -192.2, -131.3 and -340.5 ps); top after T14's hold ECO: setup -320.2 ps, func hold -192.2 ps at SS, shift hold -266.0 ps at SS (T14 ECO) | P7, P6, T20, T17b, T14 ECO |
+| Hold buffers | under 8% a partition, 10% at the top | 8.51% in the partition after its ECO, counting the ECO's delay cells (P7; P6: 8.13% without them); 4.49% in the top after its tree's and shift repair (T20, the stage reports), 3.88% in T21 at global route; 3.95% after T14's hold ECO | P7, P6, T20, T21, T14 ECO |
+| core_clk tree | 600 ps insertion, 100 ps skew | 697.4 ps mean and 142.7 ps skew over both levels at SS in flat timing of the routed top (T17b); at the top's own registers 665.2 ps and 214.6 ps as routed (T20, the route stage's report); 637.3 ps and 150.3 ps over both levels in flat timing of T21 after its tree, placement parasitics | T17b, T20, T21 |
 | ch_clk trees | 350 ps insertion, 80 ps skew | 383.8 ps and 96.5 ps at SS in flat timing of T17b, with P3; mean register arrival 321.8 ps at SS in P7 (the clock-arrival stage) | T17b, P7 |
-| SLVT share | at most 28% of cells a level | 11.6% in the routed partition (P7), 12.6% in the routed top (T17b) | P7, T17b |
-| Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% on VDD and 0.283% on VSS in its sign-off run, fed over its M6 pins (P7, as P6), 0.67% fed only at the top's M7 crossings (R9, on P2); top as routed: 1.643% on VDD and 1.935% on VSS in sign-off's ir check (T18), not measured in T17b, whose feed points came from T18's grid; 2.949% and 3.512% in the own routed analysis of T14 | P7, R9, T18, T14 |
+| SLVT share | at most 28% of cells a level | 11.6% in the routed partition (P7), 13.7% in the routed top (T20) | P7, T20 |
+| Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% on VDD and 0.283% on VSS in its sign-off run, fed over its M6 pins (P7, as P6), 0.67% fed only at the top's M7 crossings (R9, on P2); top as routed: 1.37% on VDD and 1.34% on VSS in sign-off's ir check, fed at the points of `power.sources` (T20; T18: 1.643% and 1.935%); 2.949% and 3.512% in the own routed analysis of T14 | P7, R9, T20, T18, T14 |
 
 Runs and their records are in `runs/`, with the table of runs in "Runs". The
 documents in `doc/` are the "Anantapur-HDM specification" (with its floorplan and
@@ -71,35 +75,38 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
 
 ## Open items
 
-- The top's detailed routing does not finish at the bus register's gap. T17b's eight
-  passes leave 964 router violations; sign-off's routing check reads 968 markers (306
-  shorts), 928 of them at the gap (x 264 to 295 um) and 40 inside the request buffer's
+- The top's detailed routing does not finish. T20's eight passes leave 909 router
+  violations (340 shorts): 510 beside the north-west partition's corner near (150 to 175,
+  230) um, 330 at the bus register's gap (x 275 to 300 um) and 47 in the request buffer's
   fence, and its DRC markers and LVS shorts come from the same unfinished work (record
-  B6). T18, with B5, left 7,425. From T19 on, legalization clears the gap's strips of
-  cells, as the pairs' strips are (record T19). The ECO's router stopped twice in T14 on pins without an
-  access point (DRT-1231); the ECO stage now lists such a pin and starts again, and the
-  cause has not been found (record "T14 ECO: hold repair on the routed top").
-- T17b has had no hold repair; the ECO stage (`make top-eco`) repairs hold on the routed
-  database at three corners. At the controller inputs (`mcN_ready`, `ch_rst_nN`)
-  sign-off counts the budgets from the bare ch_clkN edge, because no ch_clk register
-  lies outside the partition's Liberty view, and reads -192.2 ps at SS; flat timing of
-  the same layout meets hold on every ch_clk (+5.0 ps at FF, `make flat-timing`). The
-  flow's stages count these budgets from the partition's mean ch_clk arrival
-  (specification, section Clocks and modes), so they add no delay there, and the miss
-  stays under the func hold row of `signoff/pending`.
-- Shift hold in T17b missed by 340.5 ps at SS between the configuration registers and
-  the decoder, because the cfg_clk delay buffers sat ahead of the clock mux that
-  scan_clk bypasses. The tree stage now puts the delay behind both muxes (record T19).
-- Setup misses by 311.8 ps at SS in T17b, from the dispatch queues' read pointers through
-  a chain of buffers to 137 loads into the dispatch registers, which the gated dispatch
-  tree clocks about 150 ps ahead of the pointers, and by 166.8 ps after the tree at the
-  cloned dispatch clock gates' enables. The repair stage now repairs setup after the
-  tree (record T19).
+  T20, picture `runs/anantapur_hdm_t20_route_markers.png`). T17b left 964, 928 of them at
+  the gap, and T18, with B5, 7,425. The ECO's router stopped twice in T14 on pins without
+  an access point (DRT-1231); the ECO stage now lists such a pin and starts again, and
+  the cause has not been found (record "T14 ECO: hold repair on the routed top").
+- T20, like T17b, has had no hold repair on its routed database; the ECO stage (`make
+  top-eco`) repairs hold there at three corners, and took 148 minutes in T14. At the
+  controller inputs (`mcN_ready`, `ch_rst_nN`) sign-off counts the budgets from the bare
+  ch_clkN edge, because no ch_clk register lies outside the partition's Liberty view; flat
+  timing of T17b met hold on every ch_clk (+5.0 ps at FF, `make flat-timing`). The flow's
+  stages count these budgets from the partition's mean ch_clk arrival (specification,
+  section Clocks and modes), so they add no delay there, and the miss stays under the
+  func hold row of `signoff/pending`.
+- Shift hold at the controller inputs conflicts with their functional setup. The shift
+  SDC gives the functional inputs a minimum delay of 0 on scan_clk, and the partitions'
+  channel-side registers are clocked about 200 ps after the top's in shift, so the
+  scan-clock stage puts hold buffers on `mcN_ready`; in functional mode those buffers eat
+  the top's share of the controller budget (T21: -99.9 ps at SS after the stage, +10.0 ps
+  after the repair stage, and flat timing of its tree read -226.8 ps through three of
+  them). T20 as routed misses shift hold there by 105.4 ps at FF (records T20 and T21).
+- Setup misses by 242.5 ps at SS in T20 as routed, in the write buffer's free-row search
+  (`pick_high` into itself), the request buffer's lane entries into its row clock gates (-226.0 ps)
+  and, at TT, `lnk_flit_valid` into the link receiver's port gate. T21's global route
+  reads -104.9 ps (records T20 and T21).
 - The top's second global placement is marginal in the bus register region, whose bins
   are a fifth of a cell wide: it diverged in T15 and T16, and ended on a snapshot in
   T16b. Routability inflation held to 1.5 times a cell's area let T16c, T17b and T19
   converge (records T16 and B6).
-- The top is 1.5 times the sign-off's size bar (84,207 cells against 57,000 in T17b),
+- The top is 1.5 times the sign-off's size bar (84,121 cells against 57,000 in T20),
   mostly in the request buffer (records A1 and T3).
 - The partition's hold cells take 8.51% of its cell area against 8% in P7: 2,359 buffers
   from the route stage's repair and 137 from the ECO's. Its signal slew (107 pins over at
@@ -109,16 +116,19 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   (records P4 and P5). Fed only at the top's M7 crossings, its drop is 0.67% against
   0.5% (record R9).
 - Shift mode across the levels: the partition's views carry the shift mode's scan_clk
-  arcs from P7 on, and the top's flow builds and times the scan_clk branches to the
-  partitions from T20 on, so the channel-side chain ends (`scan_in` and `scan_out`
-  [2N+1]) are timed in shift; in T20 they hold by +55.4 ps and more at FF before routing.
-  `make flat-timing` times both modes flat from T20 on. On T20 before routing it misses
-  shift hold by 105.7 ps at FF on 131 paths inside the partitions, from the core-side
-  pointers into the ch-side synchronizers' first stages, which no partition view shows:
-  the top delivers scan_clk to a partition's scan_clk pin up to 54.2 ps after its
-  core_clk pin, on a branch that shares no cell with the core_clk tree (record T20).
-  The flow's shift-mode sessions hold scan_en at the scan flops' SE pins, because a
-  clock gate whose SE is held at 1 passes no rising edge in OpenSTA.
+  arcs from P7 on, so the channel-side chain ends (`scan_in` and `scan_out` [2N+1]) are
+  timed in shift at the top; in T21 they hold by +19.0 ps and more at FF before routing
+  (T20: +55.4 ps). From B9 on each partition's scan_clk pin takes the muxed core clock
+  from the leaf of its core_clk pin, so the top clocks both pins from one branch, as the
+  partition's own shift timing assumes (records B9 and T21). `make flat-timing` times
+  both modes flat. After T21's tree it misses shift hold by 10.7 ps at FF on 8 paths
+  inside u_chan3 and u_chan7, from the Gray write pointers into their synchronizers'
+  first stages, which no partition view shows; those two partitions' scan_clk pins come
+  2.8 to 2.9 ps after their core_clk pins, and the others, whose pins come earlier, meet
+  them. On T20, whose scan_clk branches shared no cell with the core_clk tree, it missed
+  by 105.7 ps on 131. The cause of the pointers' last 8 ps in the flat netlist has not
+  been traced. The flow's shift-mode sessions hold scan_en at the scan flops' SE pins,
+  because a clock gate whose SE is held at 1 passes no rising edge in OpenSTA.
 - The 64 request credits keep at most 64 of the write buffer's 512 lines in use (the
   testbench's held-writes test, `make held-writes`), so the buffer's handling of a bank
   without a free line cannot be reached from the ports, and mutants there survive.
