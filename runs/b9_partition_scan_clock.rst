@@ -37,6 +37,10 @@ With it:
   ch_clk in that mode.
 - The specification (section Clocks, resets and modes) and the ports and registers
   (partition ports) say where the partition's ``scan_clk`` comes from.
+- The partition's design file gives ``scan_clk`` the period of 1.0 ns that the top's
+  bench now applies to it, since the partition is tested where it stands; CI on the
+  first B9 commit failed the partition's bench check on the missing period. The
+  partition's shift-mode limit stays 10 ns.
 
 Checks
 ------

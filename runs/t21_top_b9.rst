@@ -112,14 +112,23 @@ them, so the pointers' own margin in the flat netlist is about 8 ps short at equ
 pins, against +4.9 ps in the partition's own shift timing (P7). The partition's own timing
 drives each clock port from a model BUFx2 and its views are written with ideal clock
 ports, while the top drives both pins from one BUFx8 leaf; where the 8 ps come from has
-not been traced.
+not been traced. On the worst path the common clock path ends at the partition's leaf
+buffer (``macro_clock_7_buffer``, 220.1 ps early and 251.9 ps late); the pointer is
+clocked at 349.2 ps through the partition's core-side tree, and the synchronizer at
+505.6 ps through its input buffer, its channel clock mux (65.6 ps) and the channel-side
+tree, so at FF the two sides stand 156 ps apart inside the partition, with 31.7 ps of
+reconvergence pessimism given back.
 
 The same run read functional setup on the controller ports at SS down to -226.8 ps, from
 ``mc7_ready`` through three top hold buffers that the scan-clock stage's shift repair put
 on it (the partition's channel side is clocked about 200 ps after the top's registers in
 shift mode, and the shift SDC gives the functional inputs a minimum delay of 0 on
 scan_clk). The repair stage, after this database, brings the top's own view of those
-ports to +10.0 ps (ch_clk5) and +12.1 ps (ch_clk7) at SS (``5_repair_timing.rpt``).
+ports to +10.0 ps (ch_clk5) and +12.1 ps (ch_clk7) at SS (``5_repair_timing.rpt``): a
+trace of the nets from ``mc5_ready`` and ``mc7_ready`` to the partitions' pins finds three
+HB4xp67 on each in ``5_cts.odb`` and two in ``5_repair.odb`` and ``6_grt.odb``
+(``mc0_ready``: two in each), so the setup repair takes off delay that the shift repair
+put in. The shift hold that this leaves at those pins has not been timed before routing.
 
 Repair stage and global route
 -----------------------------
@@ -158,3 +167,28 @@ route, read in a probe session on its ``6_grt.odb``, was the write buffer's free
 search (``u_wbuf/pick_high`` into itself, -210.3 ps), with about 1,130 ps of logic and
 wire after its clock. Whether its wires detoured round T20's M4 overflow beside the write
 buffer was not checked.
+
+Detailed route
+--------------
+
+The route stage was started on the global-route database (7 threads, CPUs 8 to 14)
+although the global route still overflowed (18 by area, 280 in the router's total) and
+setup was 104.9 ps short, against the practice of starting detailed routing only without
+overflow and with timing nearly met, so that the next runs could start from its result.
+Its passes, at 7 threads:
+
+.. list-table:: Router violations after each pass
+   :header-rows: 1
+
+   * - Pass
+     - T20 (8 threads)
+     - T21 (7 threads)
+   * - 0
+     - 106,246
+     - 136,802
+   * - 1
+     - 44,548
+     - 83,701
+   * - 2
+     - 42,361
+     - 86,855

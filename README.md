@@ -95,9 +95,10 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   SDC gives the functional inputs a minimum delay of 0 on scan_clk, and the partitions'
   channel-side registers are clocked about 200 ps after the top's in shift, so the
   scan-clock stage puts hold buffers on `mcN_ready`; in functional mode those buffers eat
-  the top's share of the controller budget (T21: -99.9 ps at SS after the stage, +10.0 ps
-  after the repair stage, and flat timing of its tree read -226.8 ps through three of
-  them). T20 as routed misses shift hold there by 105.4 ps at FF (records T20 and T21).
+  the top's share of the controller budget, and the repair stage's setup repair takes
+  some off again (T21: three on `mc7_ready` and -99.9 ps at SS after the stage, flat
+  timing of its tree -226.8 ps through them; two left and +12.1 ps after the repair
+  stage). T20 as routed misses shift hold there by 105.4 ps at FF (records T20 and T21).
 - Setup misses by 242.5 ps at SS in T20 as routed, in the write buffer's free-row search
   (`pick_high` into itself), the request buffer's lane entries into its row clock gates (-226.0 ps)
   and, at TT, `lnk_flit_valid` into the link receiver's port gate. T21's global route
