@@ -237,3 +237,26 @@ The whole sign-off run (``signoff run signoff/anantapur_hdm.toml -j 8 --record``
        markers, near (158, 231) um and (293, 165) um
    * - lvs
      - open: 104 shorts, VDD and VSS among them, from the unfinished routing
+
+Flat timing of the routed top (``make flat-timing`` in the same worktree, with
+``TOP_SPEF`` on ``6_route.spef`` since the layout came from the routed database, and
+P7's extracted parasitics; report ``build/own_checks/anantapur_hdm`` there) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T20 as routed
+   * - core_clk over both levels at SS, mean and skew
+     - 670.1 ps, 214.6 ps (top registers 578.5 to 793.1 ps, partitions' 624.8 to
+       744.5 ps)
+   * - ch_clk at SS, mean and skew
+     - 387.9 ps, 110.8 ps
+   * - Functional setup at SS
+     - -242.5 ps on 3,478 endpoints (core_clk); -109.6 ps at ``u_chan0/issue_unit``'s
+       ``mc_write`` (ch_clk0)
+   * - Functional hold at FF
+     - -109.3 ps on 1,764 (core_clk), before any hold repair on the routed database
+   * - Shift hold at FF
+     - -146.2 ps on 1,442, the worst ``u_chan5``'s request-queue write synchronizer
+

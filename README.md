@@ -63,8 +63,8 @@ in "Runs".
 | Top channels between partitions | at most 12 um | 11.61 um | O2 |
 | Setup and hold in both modes at SS and FF, hold at TT | met | partition after its ECO: setup +75.5 ps at SS against the 50% controller budget, hold +4.9 ps at FF (P7 sign-off; P6 at 45%: +79.5 ps and -9.3 ps); top as routed, without hold repair: setup -242.5 ps at SS, func hold -120.8 ps at SS and -109.3 ps at FF, shift hold -120.8 ps at SS and -105.4 ps at FF (T20 sign-off; T17b: -311.8, -192.2, -131.3 and -340.5 ps); top after T14's hold ECO: setup -320.2 ps, func hold -192.2 ps at SS, shift hold -266.0 ps at SS (T14 ECO) | P7, P6, T20, T17b, T14 ECO |
 | Hold buffers | under 8% a partition, 10% at the top | 8.51% in the partition after its ECO, counting the ECO's delay cells (P7; P6: 8.13% without them); 4.49% in the top after its tree's and shift repair (T20, the stage reports), 3.88% in T21 at global route; 3.95% after T14's hold ECO | P7, P6, T20, T21, T14 ECO |
-| core_clk tree | 600 ps insertion, 100 ps skew | 697.4 ps mean and 142.7 ps skew over both levels at SS in flat timing of the routed top (T17b); at the top's own registers 665.2 ps and 214.6 ps as routed (T20, the route stage's report); 637.3 ps and 150.3 ps over both levels in flat timing of T21 after its tree, placement parasitics | T17b, T20, T21 |
-| ch_clk trees | 350 ps insertion, 80 ps skew | 383.8 ps and 96.5 ps at SS in flat timing of T17b, with P3; mean register arrival 321.8 ps at SS in P7 (the clock-arrival stage) | T17b, P7 |
+| core_clk tree | 600 ps insertion, 100 ps skew | 670.1 ps mean and 214.6 ps skew over both levels at SS in flat timing of the routed top, the link receiver's port registers latest (T20, with P7); 697.4 ps and 142.7 ps in T17b; 637.3 ps and 150.3 ps in flat timing of T21 after its tree, placement parasitics | T20, T17b, T21 |
+| ch_clk trees | 350 ps insertion, 80 ps skew | 387.9 ps and 110.8 ps at SS in flat timing of the routed top (T20, with P7; T17b with P3: 383.8 ps and 96.5 ps); mean register arrival 321.8 ps at SS in P7 (the clock-arrival stage) | T20, T17b, P7 |
 | SLVT share | at most 28% of cells a level | 11.6% in the routed partition (P7), 13.7% in the routed top (T20) | P7, T20 |
 | Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% on VDD and 0.283% on VSS in its sign-off run, fed over its M6 pins (P7, as P6), 0.67% fed only at the top's M7 crossings (R9, on P2); top as routed: 1.37% on VDD and 1.34% on VSS in sign-off's ir check, fed at the points of `power.sources` (T20; T18: 1.643% and 1.935%); 2.949% and 3.512% in the own routed analysis of T14 | P7, R9, T20, T18, T14 |
 
