@@ -350,12 +350,13 @@ the stage was not reached.
    * - T21
      - anantapur_hdm
      - B9 against P7's views from synthesis, 6 threads; both clock pins of each
-       partition on one leaf; global route
+       partition on one leaf; global route; detailed routing (7 threads) stopped after
+       pass 5 as not converging
      - -57.8 placed; -119.1 after the repair stage; -104.9 at global route
      - -39.6 ns at global route
      - -66.1 at SS, -78.8 at FF at global route, before any repair after the tree
      - 18 by area, 280 in all
-     - \-
+     - 31,479 after pass 5 (T20: 1,839)
      - hold buffers 3.88%; flat shift hold -10.7 at FF after the tree (T20: -105.7)
 
    * - R9

@@ -192,3 +192,18 @@ Its passes, at 7 threads:
    * - 2
      - 42,361
      - 86,855
+   * - 3
+     - 7,127
+     - 41,642
+   * - 4
+     - 3,174
+     - 34,241
+   * - 5
+     - 1,839
+     - 31,479
+
+Pass 0 took 34 minutes and the later ones about 20 minutes each. After pass 5 T21 had
+17 times T20's violations and fell by only 8% a pass, so the stage was stopped there as
+not converging; it wrote no database or marker report. T21's global route overflowed by
+280 in the router's total, 271 of it on M4 (T20: 235, 232 on M4), all its 18 overflowing
+tiles horizontal over the write buffer; whether its violations lay there was not read.

@@ -34,8 +34,9 @@ is frozen, with six changes made since (section RTL freeze below).
   is built to global route on `main` (record T21): overflow 18 by area over the write
   buffer (router total 280), setup -104.9 ps on 1,550 endpoints at SS on global-route parasitics (T20:
   -210.3 ps). Flat timing after its tree misses shift hold by 10.7 ps at FF on 8
-  endpoints inside two partitions, against 105.7 ps on 131 for T20. Its detailed routing,
-  ECO and sign-off are still to come.
+  endpoints inside two partitions, against 105.7 ps on 131 for T20. Its detailed routing
+  was stopped after pass 5 with 31,479 violations (T20: 1,839), as not converging; its
+  routing, ECO and sign-off are still to come.
 - The top's routing and DRC markers lie at the bus register's gap and beside the
   north-west partition's corner, where detailed routing does not finish. Its setup
   misses come from the write buffer's free-row search, the request buffer's row clock
