@@ -100,7 +100,7 @@ TOP_TYPICAL_VIEW = $(TOP_CHANNEL_DIR)/hdm_channel_typ.lib
 # the partition's mean ch_clk register arrival at the slow and fast corners (controller_budgets.tcl)
 TOP_CLOCK_ARRIVALS = $(addprefix $(TOP_CHANNEL_DIR)/hdm_channel_ch_clk_,slow.txt fast.txt)
 $(eval $(call top-stamp,cts,$(TOP_BUILD)/4_place.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
-	$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc))
+	$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc))
 $(eval $(call top-stamp,scan_clock,$(TOP_BUILD)/5_cts_tree.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
 	$(TOP_FLOW)/scan_clock.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.shift.sdc))
 $(eval $(call top-stamp,repair,$(TOP_BUILD)/5_cts.odb $(TOP_ABSTRACT) $(TOP_SETTINGS) \
@@ -108,7 +108,7 @@ $(eval $(call top-stamp,repair,$(TOP_BUILD)/5_cts.odb $(TOP_ABSTRACT) $(TOP_SETT
 # Overflow up to TOP_GRT_OVERFLOW_LIMIT goes on to detailed routing (see grt.tcl); T5's probes left 239.
 TOP_GRT_OVERFLOW_LIMIT ?= 500
 $(eval $(call top-stamp,grt,$(TOP_BUILD)/5_repair.odb $(TOP_ABSTRACT) $(TOP_TYPICAL_VIEW) $(TOP_SETTINGS) \
-	$(TOP_FLOW)/grt.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,overflow_limit $(TOP_GRT_OVERFLOW_LIMIT)))
+	$(TOP_FLOW)/grt.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/procs.tcl $(TOP_FLOW)/controller_budgets.tcl $(TOP_CLOCK_ARRIVALS) $(TOP_FLOW)/legalization.tcl flow/scripts/reports.tcl constraints/anantapur_hdm.func.sdc,overflow_limit $(TOP_GRT_OVERFLOW_LIMIT)))
 # The route stage's own pass count: at 12 threads the passes after the eighth take 7 to 9 minutes each and
 # gained about 12% each on T14 (runs/t14_top_route.rst), so the ECO stage's router goes on from there.
 TOP_ROUTE_PASSES ?= 8

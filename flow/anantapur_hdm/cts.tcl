@@ -2,6 +2,7 @@ source [file dirname [info script]]/../scripts/reports.tcl
 source [file dirname [info script]]/procs.tcl
 source [file dirname [info script]]/controller_budgets.tcl
 source [file dirname [info script]]/legalization.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 source $::env(PLATFORM_TCL)
 define_corners slow typ fast
@@ -91,6 +92,31 @@ foreach object [concat [$block getInsts] [$block getNets]] {
     $object rename [string map {\\/ _ / _} $name]
   }
 }
+
+# clock mux selects
+# Placement put each clock mux's select inverter, an INVx1, beside the scan_mode port, about 96 um from its
+# mux, so its wire gave the mux's select input 402.4 ps of slew at SS in T20 as routed (limit 320 ps). Each
+# goes beside its mux, one size up.
+foreach inst [$block getInsts] {
+  if {![string match *_clock_mux/select_inverter [$inst getName]]} {
+    continue
+  }
+  set mux [$block findInst [string range [$inst getName] 0 end-15]clock_select]
+  if {$mux eq "NULL"} {
+    utl::error FLW 917 "no clock_select beside [$inst getName]"
+  }
+  $inst setLocation {*}[$mux getLocation]
+  $inst swapMaster [$db findMaster INVx2_ASAP7_75t_R]
+}
+
+# clock balance (clock_balance.tcl)
+# The tree is legalized first, so that far registers are judged from where their leaf buffers stand.
+legalize_cells
+estimate_parasitics -placement
+utl::report "far registers: [split_far_leaves 45.0 30.0] new leaf buffers"
+estimate_parasitics -placement
+balance_clock core_clk slow 0.9 2 1 {estimate_parasitics -placement}
+
 estimate_parasitics -placement
 utl::report [format "core_clk after the tree: %.1f ps at the registers, slow corner" \
   [mean_clock_arrival core_clk slow]]

@@ -2,6 +2,7 @@ source [file dirname [info script]]/../scripts/reports.tcl
 source [file dirname [info script]]/procs.tcl
 source [file dirname [info script]]/controller_budgets.tcl
 source [file dirname [info script]]/legalization.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 source $::env(PLATFORM_TCL)
 define_corners slow typ fast
@@ -156,13 +157,19 @@ if {$overflow > $overflow_limit} {
 # routed layout found 1,087 pins over 0.32 ns at SS, most of them the broadcast bus's BUFx2 drivers of four
 # partition pins (up to 0.47 ns) and inverters of the dispatch lines.
 estimate_parasitics -global_routing
+# clock balance on global-route parasitics (clock_balance.tcl)
+# Measured from placement, T20's ungated registers came another 33 ps after the gated ones once routed, on
+# their long leaf wires, so the tree is evened out again here, where the wires have their layers and detours.
+balance_clock core_clk slow 0.9 1 0 {}
 repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 legalize_cells
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_grt_incremental_congestion.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
+report_clock_registers core_clk slow
 write_db $build/6_grt.odb
+tee -file $reports/6_grt_clocks.rpt {report_top_clocks {slow typ fast}}
 set_case_analysis 0 [get_ports scan_en]
 tee -file $reports/6_grt_timing.rpt {report_corner_slack {slow typ fast}}
 tee -file $reports/6_grt_timing.rpt -append report_hold_buffers
