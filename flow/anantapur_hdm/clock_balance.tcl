@@ -66,6 +66,9 @@ proc delay_clock_pin {iterm count name} {
   $iterm disconnect
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block $master ${name}_$index]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 918 "clock delay buffer ${name}_$index exists already"
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net_$index]
@@ -304,6 +307,10 @@ proc delay_early_groups {clock corner level target tolerance rounds estimate} {
       set inst [$block findInst $name]
       set pin [$inst findITerm [expr {$level eq "gate" ? "CLK" : "A"}]]
       set buffers [expr {min(8, max(1, int(round($missing / $step))))}]
+      # a later stage's buffers are numbered on from the earlier stage's
+      while {[$block findInst clock_balance_${::clock_balance_count}_0] ne "NULL"} {
+        incr ::clock_balance_count
+      }
       delay_clock_pin $pin $buffers clock_balance_$::clock_balance_count
       incr ::clock_balance_count
       dict set delayed $name [list [arrival_mean $arrivals] $buffers]
