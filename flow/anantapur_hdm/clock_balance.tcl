@@ -9,6 +9,9 @@
 proc clock_registers {clock corner} {
   set gates {}
   set registers {}
+  # timing is brought up to date once, since each worst-slack call walks every endpoint again, which at
+  # global route took half an hour for the registers of one round
+  sta::worst_slack_cmd max
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || !([string match DFF* [$master getName]] || [string match SDF* [$master getName]])} {
@@ -22,10 +25,11 @@ proc clock_registers {clock corner} {
     if {$driver eq "NULL"} {
       continue
     }
-    set arrival [arrival_at [$inst getName]/CLK $clock $corner]
-    if {$arrival eq ""} {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
+    if {![dict exists $arrivals $clock $corner]} {
       continue
     }
+    set arrival [dict get $arrivals $clock $corner]
     set leaf [$driver getInst]
     set net [[$pin getNet] getName]
     if {![dict exists $gates $net]} {

@@ -1,0 +1,119 @@
+T22: top with the register trees evened out
+===========================================
+
+T22 is the top on ``main`` with B9's RTL against P7's views, as T21, with a tree stage
+that measures the builder's tree and evens it out, and a global-route stage that does so
+again on its own parasitics. It takes the place of T21 for the layout run that both open
+issues share.
+
+Causes in T20
+-------------
+
+T20's figures were read again per register from its tree database (``5_cts.odb``,
+placement parasitics) and its routed database with its extracted SPEF, at SS, with the
+scripts of a probe session outside the repository:
+
+.. list-table:: core_clk at the top's 13,590 registers, SS
+   :header-rows: 1
+
+   * - Registers
+     - After the tree
+     - Routed
+   * - 2,966 on the ungated tree
+     - 692.0 ps (634.0 to 745.7)
+     - 736.1 ps (676.4 to 793.1)
+   * - 10,624 behind 535 clock gates
+     - 634.1 ps (591.8 to 677.8)
+     - 645.4 ps (578.5 to 709.5)
+
+- **core_clk skew and port skew.** The tree builder splits core_clk into a tree for the
+  clock gates and one for the ungated registers, which it puts behind a chain of its own
+  delay buffers (``delaybuf_*``) to match the gated trees by its own delay model. Timed
+  with placement parasitics the ungated registers already came 57.9 ps after the gated
+  ones, and routing added 44.1 ps to them on average against 5 to 15 ps to the gated
+  ones, on the long wires from the fourth level of the ungated tree to its leaves (up to
+  about 100 um). The latest registers were the decoder's and the link receiver's ungated
+  registers on that tree (``u_flit_rx/port_sof_q`` among them), not the port gate's.
+- **Register clock-pin slew.** Leaf buffers that the legalizer moved off the write-buffer
+  macros drove registers far from them: the slot unpacker's ``clkbuf_leaf_14`` stood at
+  (202, 185) um and drove ``alloc_data[404]`` at (297, 186) um. One register in a hundred
+  was more than 56 um from its leaf buffer, and 379 more than 50 um.
+- **Signal slew.** The worst pins were the clock muxes' select inputs. Placement put each
+  mux's select inverter, an INVx1, beside the ``scan_mode`` port, 96 um from its mux.
+  The other pins over the limit are the broadcast bus's BUFx2 and BUFx3 drivers of three
+  or four partition pins, unchanged since T17b.
+- **ch_clk.** All eight partitions read alike (358.1 to 468.9 ps), so the ch_clk figures
+  belong to P7's own tree, which read 322.1 to 380.5 ps in its tree stage. The top only
+  adds its port wire. This run does not change the partition.
+- **LVS shorts.** They come from the routing that did not finish.
+
+Changes
+-------
+
+- The tree stage legalizes the tree, gives registers more than 45 um from their leaf
+  buffer new BUFx8 leaves of their own (clusters of 30 um), moves the ungated tree's root
+  up the builder's delay chain to the gated registers' mean, and delays the clock gates
+  and then the leaf buffers whose registers come more than 8 ps before the registers'
+  90th percentile, with BUFx4 chains in front of their clock pins. The insertion-delay
+  step behind the mux and the macro taps follow as before.
+- The global-route stage delays early gates and leaves once more, to the 90th percentile
+  on global-route parasitics, before its electrical repair, and reports the clocks
+  (``6_grt_clocks.rpt``).
+- The tree stage moves each clock mux's select inverter beside its mux and sizes it to
+  INVx2.
+
+The place stage was run again at 10 threads, to see whether T21's 107,718 um of extra
+wire in the request buffer came from its 6 threads. Its result matched T21's to the last
+digit (1,821,658.9 um before legalization, 1,834,802.8 um after), so the place stage does
+not depend on its thread count, and the extra wire comes from B9's change to the netlist,
+whose global placement diverged from T20's within the first 100 iterations.
+
+Tree and repair
+---------------
+
+Synthesis to the repair stage ran on ``main`` with 8 threads on CPUs 0 to 7
+(``make top-grt``), on T21's placement.
+
+.. list-table:: Slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - T21
+     - T22
+   * - Clock cells added by the balance (``5_cts.log``)
+     - \-
+     - 422 leaf buffers for far registers, 947 delay buffers at 495 of 535 gates and 302 at
+       182 of 1,888 leaves; the ungated root moved up 1 of 7 delay buffers
+   * - core_clk at the top's registers after the tree, placement parasitics (``5_cts_clocks.rpt``)
+     - 628.5 ps, 559.6 to 695.5 ps, skew 135.9 ps
+     - 623.9 ps, 596.6 to 672.0 ps, skew 75.4 ps (77.3 ps at TT, 78.3 ps at FF)
+   * - Partitions' core_clk pins
+     - 456.9 to 505.1 ps
+     - 451.0 to 481.5 ps
+   * - Flat timing after the tree, core_clk over both levels (``build/own_checks/t22_cts``)
+     - 637.3 ps, skew 150.3 ps
+     - 631.5 ps, 589.3 to 683.4 ps, skew 94.1 ps (top 83.8 ps, partitions 70.0 ps)
+   * - Setup after the tree
+     - -365.0 ps, 1,692
+     - -327.6 ps, 891
+   * - Hold buffers from the tree stage's repair
+     - 5,006
+     - 5,451
+   * - Hold buffers after the scan-clock stage
+     - 3.96% of the cell area
+     - 7,124, 4.38% of the cell area
+   * - Setup after the repair stage
+     - -119.1 ps, 629
+     - -78.4 ps, 542
+
+The flat run after the tree reads ch_clk at 392.4 ps and 110.8 ps of skew, as before,
+shift hold at -10.7 ps at FF on 9 endpoints (the partitions' write-pointer
+synchronizers, as in T21) and functional hold at -12.3 ps at FF on 197 before the
+repair stage.
+
+Both new guards were run once on a bad input and stopped as they should: FLW-0917, the
+tree stage's search for each select inverter's mux, on T21's placed database with one
+mux renamed, and FLW-0918, a delay buffer whose name is taken, on T21's tree database
+with two chains given one name (probes in ``build/scratch/fl917`` and ``fl918``). The
+global-route stage's first run stopped on such a name, with a Tcl error before FLW-0918
+existed, after its global route, and was run again.
