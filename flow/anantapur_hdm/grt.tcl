@@ -157,14 +157,20 @@ if {$overflow > $overflow_limit} {
 # routed layout found 1,087 pins over 0.32 ns at SS, most of them the broadcast bus's BUFx2 drivers of four
 # partition pins (up to 0.47 ns) and inverters of the dispatch lines.
 estimate_parasitics -global_routing
-# clock balance on global-route parasitics (clock_balance.tcl)
-# Measured from placement, T20's ungated registers came another 33 ps after the gated ones once routed, on
-# their long leaf wires, so the tree is evened out again here, where the wires have their layers and detours.
-balance_clock core_clk slow 0.9 1 0 {}
 repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 legalize_cells
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_grt_incremental_congestion.rpt
+
+# clock balance on global-route parasitics (clock_balance.tcl)
+# Measured from placement, T20's ungated registers came another 33 ps after the gated ones once routed, on
+# their long leaf wires, so the tree is evened out again here, where the wires have their layers and detours.
+# The repair needs parasitics on every net, so the delay buffers come after it and get routes of their own.
+estimate_parasitics -global_routing
+global_route -start_incremental
+balance_clock core_clk slow 0.9 1 0 {}
+legalize_cells
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_grt_clock_congestion.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_clock_registers core_clk slow
