@@ -381,3 +381,46 @@ proc balance_clock {clock corner fraction rounds trim estimate} {
   report_clock_registers $clock $corner
   utl::report "$clock: $gates delay buffers at gates and $leaves at leaves"
 }
+
+# macro clock pins after a later balance
+# Delaying the early groups moves the registers' mean, so each partition's and write-buffer macro's leaf
+# gets delay buffers in front of it until the macro meets its target again: a partition's flops at the
+# registers' mean through its abstract's tree, a macro 50 ps ahead of it.
+proc align_macro_clocks {clock corner tolerance} {
+  set block [ord::get_db_block]
+  set registers [clock_registers $clock $corner]
+  set mean [arrival_mean [lmap register $registers { lindex $register 0 }]]
+  lassign [partition_tree $clock $corner] least most
+  set step 18e-12
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "hdm_channel"} {
+      set pin [$inst findITerm core_clk]
+      set target [expr {$mean - 0.5e-12 * ($least + $most)}]
+    } elseif {$master eq "fakeram_256x128"} {
+      set pin [$inst findITerm clk]
+      set target [expr {$mean - 50e-12}]
+    } else {
+      continue
+    }
+    set arrival [arrival_at [$inst getName]/[[$pin getMTerm] getName] $clock $corner]
+    if {$arrival eq "" || [$pin getNet] eq "NULL" || [[$pin getNet] getFirstOutput] eq "NULL"} {
+      utl::error FLW 919 "$clock does not reach [$inst getName]"
+    }
+    set missing [expr {$target - $arrival}]
+    if {$missing <= $tolerance} {
+      continue
+    }
+    set leaf [[[$pin getNet] getFirstOutput] getInst]
+    set buffers [expr {min(8, max(1, int(round($missing / $step))))}]
+    while {[$block findInst clock_balance_${::clock_balance_count}_0] ne "NULL"} {
+      incr ::clock_balance_count
+    }
+    delay_clock_pin [$leaf findITerm A] $buffers clock_balance_$::clock_balance_count
+    incr added $buffers
+    utl::report [format "%s: %.1f ps early, %d delay buffers ahead of %s" [$inst getName] \
+      [expr {1e12 * $missing}] $buffers [$leaf getName]]
+  }
+  return $added
+}

@@ -166,9 +166,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # Measured from placement, T20's ungated registers came another 33 ps after the gated ones once routed, on
 # their long leaf wires, so the tree is evened out again here, where the wires have their layers and detours.
 # The repair needs parasitics on every net, so the delay buffers come after it and get routes of their own.
+# The balance moves the registers' mean (52.0 ps in T22), so the partitions and macros follow it.
 estimate_parasitics -global_routing
 global_route -start_incremental
 balance_clock core_clk slow 0.9 1 0 {}
+utl::report "macro clocks: [align_macro_clocks core_clk slow 8e-12] delay buffers"
 legalize_cells
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_grt_clock_congestion.rpt
 check_placement -verbose
