@@ -359,6 +359,20 @@ the stage was not reached.
      - 31,479 after pass 5 (T20: 1,839)
      - hold buffers 3.88%; flat shift hold -10.7 at FF after the tree (T20: -105.7)
 
+   * - T22
+     - anantapur_hdm
+     - B9 against P7's views on T21's placement, 8 threads to the repair stage, 14 for
+       global route; tree evened out at the tree and global-route stages
+       (record T22); not yet routed
+     - -327.6 after the tree; -78.4 after the repair stage; -81.3 at global route
+     - -22.6 ns at global route
+     - -48.6 at SS, -54.7 at FF at global route, before any repair after the tree
+     - 6 by area, 189 in all
+     - \-
+     - core_clk skew 75.4 at the top after the tree, 94.1 over both levels in flat
+       timing (placement parasitics); 94.0 at the top and 149.2 over both levels at
+       global route; hold buffers 4.26%
+
    * - R9
      - hdm_channel
      - static drop on the routed layout of P2, 4.24 mV (0.67%) on VDD and 4.09 mV
@@ -410,3 +424,4 @@ Records
 - `T20: top with B8 and P7, scan_clk branches built as a clock <t20_top_b8.rst>`_
 - `B9: partitions' scan_clk pins on the muxed core clock <b9_partition_scan_clock.rst>`_
 - `T21: top with B9, partitions' clock pins on one leaf <t21_top_b9.rst>`_
+- `T22: top with the register trees evened out <t22_top_clock.rst>`_

@@ -111,9 +111,81 @@ shift hold at -10.7 ps at FF on 9 endpoints (the partitions' write-pointer
 synchronizers, as in T21) and functional hold at -12.3 ps at FF on 197 before the
 repair stage.
 
+Global route
+------------
+
+The global-route stage ran with 14 threads on CPUs 0 to 13, on its fourth try (see
+below), in 51 minutes.
+
+.. list-table:: Slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - T21
+     - T22
+   * - Overflow by area (router total)
+     - 18 over the write buffer (280, 271 on M4)
+     - 6 over the write buffer (189, 185 on M4)
+   * - Wire (``6_grt.log``)
+     - 2,501,145 um
+     - 2,516,077 um
+   * - Electrical repair
+     - 1,707 slew misses, 827 buffers
+     - 1,742 slew misses, 856 buffers in 1,346 nets
+   * - core_clk at the top's registers before the balance, global-route parasitics
+     - \-
+     - 620.2 ps, 577.6 to 726.5 ps
+   * - Balance
+     - \-
+     - 1,237 delay buffers at 514 of 535 gates and 212 at 129 leaves, to 655.2 ps
+   * - core_clk at the top's registers after it (``6_grt_clocks.rpt``)
+     - \-
+     - 672.2 ps, 632.4 to 726.5 ps, skew 94.0 ps (78.5 ps at TT, 75.0 ps at FF)
+   * - core_clk over both levels, through the partitions' abstracts
+     - \-
+     - 577.3 to 726.5 ps, skew 149.2 ps
+   * - Setup (``6_grt_timing.rpt``)
+     - -104.9 ps, 1,550
+     - -81.3 ps, 1,147
+   * - Hold at SS and FF, before any repair after the tree
+     - -66.1 ps, -78.8 ps
+     - -48.6 ps, -54.7 ps
+   * - Hold buffers
+     - 3.88%
+     - 7,114, 4.26%
+
+The balance raised the registers' mean by 52.0 ps, but the partitions' and the
+write-buffer macros' leaves stayed where the tree stage had hung them, so the partitions'
+flops now come up to 70.1 ps before the top's mean (u_chan0), and the skew over both
+levels is 149.2 ps, against 94.0 ps at the top's registers alone. The latest register,
+at 726.5 ps both before and after the balance, was not traced. The stage now delays
+each partition's and macro's leaf to the registers' new mean after its balance
+(``align_macro_clocks``, FLW-0919 if core_clk misses a macro), which T22's database does
+not have; it ran once on T22's repair database with placement parasitics, where it
+added 2 buffers, and once with a partition's clock pin disconnected, where it stopped
+with FLW-0919.
+
+The stage failed three times before this run, each mended in its own commit: on a delay
+buffer name that the tree stage had taken; with a register walk that had not ended after
+30 minutes, because every register's arrival called the worst-slack search again; and in
+the electrical repair (EST-0104), which stops on the balance's new nets, since they had
+no global-route parasitics yet. The balance now follows the repair and routes its
+buffers in an incremental pass of its own. The tree stage's database was made with the
+walk's former form; the two forms gave the same arrivals on T22's repair database, and
+its stamp was written for the present file.
+
 Both new guards were run once on a bad input and stopped as they should: FLW-0917, the
 tree stage's search for each select inverter's mux, on T21's placed database with one
 mux renamed, and FLW-0918, a delay buffer whose name is taken, on T21's tree database
 with two chains given one name (probes in ``build/scratch/fl917`` and ``fl918``). The
 global-route stage's first run stopped on such a name, with a Tcl error before FLW-0918
 existed, after its global route, and was run again.
+
+Not checked
+-----------
+
+T22 has not been routed to the end, and has no ECO, flat timing of its routed layout or
+sign-off, so none of issue 27's figures is measured on a routed T22 yet. The GRT
+picture is ``runs/anantapur_hdm_t22_grt.png``. The partition's ch_clk change, cloning the
+pending-write entries' clock gates, was tried only in a probe on P7's placement, outside
+the repository, and is not in the flow.

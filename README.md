@@ -30,13 +30,19 @@ is frozen, with six changes made since (section RTL freeze below).
   routing (909 markers), DRC (7 rules), LVS (104 shorts) and levels are open. Every miss
   is under its row in `signoff/pending`, and the run's figures are in
   `runs/signoff.csv`.
-- T21, the top with B9 (each partition's scan_clk pin on the leaf of its core_clk pin),
-  is built to global route on `main` (record T21): overflow 18 by area over the write
-  buffer (router total 280), setup -104.9 ps on 1,550 endpoints at SS on global-route parasitics (T20:
-  -210.3 ps). Flat timing after its tree misses shift hold by 10.7 ps at FF on 8
-  endpoints inside two partitions, against 105.7 ps on 131 for T20. Its detailed routing
-  was stopped after pass 5 with 31,479 violations (T20: 1,839), as not converging; its
-  routing, ECO and sign-off are still to come.
+- T22, the top with B9 against P7's views on T21's placement, has a tree stage that
+  evens out the register trees, since T20's ungated registers came 90.7 ps after the
+  gated ones once routed (record T22). After its tree, flat timing reads core_clk at
+  631.5 ps with 94.1 ps of skew over both levels (placement parasitics; T21: 150.3 ps),
+  its setup after the repair stage is -78.4 ps (T21: -119.1 ps) and its global route
+  overflows by 6 by area over the write buffer (router total 189; T21: 18 and 280),
+  with setup at -81.3 ps on global-route parasitics. At global route the top's registers
+  read 94.0 ps of skew, but the stage's balance raised their mean by 52.0 ps and left
+  the partitions behind, 149.2 ps over both levels. The stage now moves the partitions
+  and macros after its balance, which T22's database does not have. T22's detailed
+  routing, the ECO and the sign-off are still to come.
+- T21, the same top with the former tree stage, was stopped in detailed routing after
+  pass 5 with 31,479 violations (T20: 1,839), as not converging (record T21).
 - The top's routing and DRC markers lie at the bus register's gap and beside the
   north-west partition's corner, where detailed routing does not finish. Its setup
   misses come from the write buffer's free-row search, the request buffer's row clock
@@ -57,15 +63,15 @@ in "Runs".
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | B8 |
 | Partition setup, placed, slow corner | within about 5% of the period | +301.5 ps ch_clk, +372.7 ps core_clk | P1 |
 | Top setup, placed, slow corner | within about 5% of the period | -57.8 ps on 77 endpoints with B9 (T21); -1.5 ps on 3 endpoints with B8 (T20); -0.1 ps with B6 (T17b) | T21, T20, T17b |
-| Top global route | no overflow | 18 by area over the write buffer, router total 280, 271 of it on M4 (T21); 2 by area beside the write buffer, router total 235 (T20); 3 by area (T17b) | T21, T20, T17b |
+| Top global route | no overflow | 6 by area over the write buffer, router total 189, 185 of it on M4 (T22); 18 by area, router total 280 (T21); 2 by area beside the write buffer, router total 235 (T20); 3 by area (T17b) | T22, T21, T20, T17b |
 | Partition size | 22,000 cells planned | 12,082 after synthesis | P7 |
 | Top size | at most 57,000 cells (1.5 times the planned 38,000) | 84,121 without buffers and ties (T20 sign-off); 84,207 in T17b; 80,358 in T3 | T20, T17b, T3, A1 |
 | Partition utilization at the floorplan | 53% | 53.9% | P1 |
 | Top channels between partitions | at most 12 um | 11.61 um | O2 |
 | Setup and hold in both modes at SS and FF, hold at TT | met | partition after its ECO: setup +75.5 ps at SS against the 50% controller budget, hold +4.9 ps at FF (P7 sign-off; P6 at 45%: +79.5 ps and -9.3 ps); top as routed, without hold repair: setup -242.5 ps at SS, func hold -120.8 ps at SS and -109.3 ps at FF, shift hold -120.8 ps at SS and -105.4 ps at FF (T20 sign-off; T17b: -311.8, -192.2, -131.3 and -340.5 ps); top after T14's hold ECO: setup -320.2 ps, func hold -192.2 ps at SS, shift hold -266.0 ps at SS (T14 ECO) | P7, P6, T20, T17b, T14 ECO |
-| Hold buffers | under 8% a partition, 10% at the top | 8.51% in the partition after its ECO, counting the ECO's delay cells (P7; P6: 8.13% without them); 4.49% in the top after its tree's and shift repair (T20, the stage reports), 3.88% in T21 at global route; 3.95% after T14's hold ECO | P7, P6, T20, T21, T14 ECO |
-| core_clk tree | 600 ps insertion, 100 ps skew | 670.1 ps mean and 214.6 ps skew over both levels at SS in flat timing of the routed top, the link receiver's port registers latest (T20, with P7); 697.4 ps and 142.7 ps in T17b; 637.3 ps and 150.3 ps in flat timing of T21 after its tree, placement parasitics | T20, T17b, T21 |
-| ch_clk trees | 350 ps insertion, 80 ps skew | 387.9 ps and 110.8 ps at SS in flat timing of the routed top (T20, with P7; T17b with P3: 383.8 ps and 96.5 ps); mean register arrival 321.8 ps at SS in P7 (the clock-arrival stage) | T20, T17b, P7 |
+| Hold buffers | under 8% a partition, 10% at the top | 8.51% in the partition after its ECO, counting the ECO's delay cells (P7; P6: 8.13% without them); 4.49% in the top after its tree's and shift repair (T20, the stage reports), 3.88% in T21 at global route, 4.38% in T22 after its scan-clock stage; 3.95% after T14's hold ECO | P7, P6, T20, T21, T22, T14 ECO |
+| core_clk tree | 600 ps insertion, 100 ps skew | 670.1 ps mean and 214.6 ps skew over both levels at SS in flat timing of the routed top, the link receiver's port registers latest (T20, with P7); 697.4 ps and 142.7 ps in T17b; 631.5 ps and 94.1 ps in flat timing of T22 after its tree, placement parasitics (T21: 637.3 ps and 150.3 ps) | T20, T17b, T22, T21 |
+| ch_clk trees | 350 ps insertion, 80 ps skew | 387.9 ps and 110.8 ps at SS in flat timing of the routed top (T20, with P7; T17b with P3: 383.8 ps and 96.5 ps); mean register arrival 321.8 ps at SS in P7 (the clock-arrival stage); 392.4 ps and 110.8 ps in flat timing of T22 after its tree, from the partition's own tree | T20, T17b, P7, T22 |
 | SLVT share | at most 28% of cells a level | 11.6% in the routed partition (P7), 13.7% in the routed top (T20) | P7, T20 |
 | Static IR drop | 2.0% top, 0.5% partition | partition: 0.299% on VDD and 0.283% on VSS in its sign-off run, fed over its M6 pins (P7, as P6), 0.67% fed only at the top's M7 crossings (R9, on P2); top as routed: 1.37% on VDD and 1.34% on VSS in sign-off's ir check, fed at the points of `power.sources` (T20; T18: 1.643% and 1.935%); 2.949% and 3.512% in the own routed analysis of T14 | P7, R9, T20, T18, T14 |
 
@@ -84,6 +90,20 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   the gap, and T18, with B5, 7,425. The ECO's router stopped twice in T14 on pins without
   an access point (DRT-1231); the ECO stage now lists such a pin and starts again, and
   the cause has not been found (record "T14 ECO: hold repair on the routed top").
+- T20 as routed was worse than T17b on core_clk skew over both levels (214.6 against
+  142.7 ps), core_clk port skew (115.3 against 68.1 ps), register clock-pin slew (188.4
+  against 94.7 ps at TT), signal slew (402.4 against 388.9 ps), ch_clk (387.9 ps and
+  110.8 ps against 383.8 ps and 96.5 ps) and LVS shorts (104 against 90). The causes
+  are in record T22. The tree builder's ungated register tree came 57.9 ps after the
+  gated trees with placement parasitics and 90.7 ps once routed, leaf buffers moved off
+  the write-buffer macros drove registers up to 95 um away, and placement put the clock
+  muxes' select inverters 96 um from their muxes. T22's tree and global-route stages
+  mend these three. ch_clk belongs to the partition's own tree: the 32 pending-write
+  entries' clock gates each drive 52 registers spread over the whole array, whose
+  leaf nets route at about twice their span. A probe that clones those gates in the
+  partition's tree stage routed 78.4 ps of skew on P7's placement, without the route and
+  ECO stages' repairs. That change is not in the flow yet, and the partition has not
+  been laid out again. The LVS shorts come from the unfinished routing.
 - T20, like T17b, has had no hold repair on its routed database; the ECO stage (`make
   top-eco`) repairs hold there at three corners, and took 148 minutes in T14. At the
   controller inputs (`mcN_ready`, `ch_rst_nN`) sign-off counts the budgets from the bare
@@ -102,8 +122,8 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   stage). T20 as routed misses shift hold there by 105.4 ps at FF (records T20 and T21).
 - Setup misses by 242.5 ps at SS in T20 as routed, in the write buffer's free-row search
   (`pick_high` into itself), the request buffer's lane entries into its row clock gates (-226.0 ps)
-  and, at TT, `lnk_flit_valid` into the link receiver's port gate. T21's global route
-  reads -104.9 ps (records T20 and T21).
+  and, at TT, `lnk_flit_valid` into the link receiver's port gate. T22's global route
+  reads -81.3 ps (records T20 and T22).
 - The top's second global placement is marginal in the bus register region, whose bins
   are a fifth of a cell wide: it diverged in T15 and T16, and ended on a snapshot in
   T16b. Routability inflation held to 1.5 times a cell's area let T16c, T17b and T19
