@@ -363,12 +363,12 @@ the stage was not reached.
      - anantapur_hdm
      - B9 against P7's views on T21's placement, 8 threads to the repair stage, 14 for
        global route; tree evened out at the tree and global-route stages
-       (record T22); not yet routed
+       (record T22); detailed routing (14 threads) stopped after pass 1 as not converging
      - -327.6 after the tree; -78.4 after the repair stage; -81.3 at global route
      - -22.6 ns at global route
      - -48.6 at SS, -54.7 at FF at global route, before any repair after the tree
      - 6 by area, 189 in all
-     - \-
+     - 92,375 after pass 1 (T21: 83,701, T20: 44,548)
      - core_clk skew 75.4 at the top after the tree, 94.1 over both levels in flat
        timing (placement parasitics); 94.0 at the top and 149.2 over both levels at
        global route; hold buffers 4.26%

@@ -181,10 +181,40 @@ with two chains given one name (probes in ``build/scratch/fl917`` and ``fl918``)
 global-route stage's first run stopped on such a name, with a Tcl error before FLW-0918
 existed, after its global route, and was run again.
 
+Detailed route
+--------------
+
+The route stage was started on the global-route database with 14 threads on CPUs 0 to
+13 and stopped after its second pass, as not converging:
+
+.. list-table:: Router violations after each pass
+   :header-rows: 1
+
+   * - Pass
+     - T20 (8 threads)
+     - T21 (7 threads)
+     - T22 (14 threads)
+   * - 0
+     - 106,246
+     - 136,802
+     - 146,979
+   * - 1
+     - 44,548
+     - 83,701
+     - 92,375
+
+Pass 1 left 42,722 end-of-line keep-outs and 22,125 shorts, on every layer from M2 to
+M7, and 2,280,405 um of wire (T21 after pass 5: 2,263,406 um). T22 routes worse than
+T21 on the same placement, with 3,120 more clock cells from the balance, and both
+are far from T20. So T21's placement, where the global placer put 107,718 um more wire
+into the request buffer than in T20, is not a base for routing, and the next top layout
+needs a placement of its own. It comes anyway with the partition's tree change, since
+the top's stages read the partition's views. The stage wrote no database.
+
 Not checked
 -----------
 
-T22 has not been routed to the end, and has no ECO, flat timing of its routed layout or
+T22 was not routed to the end, and has no ECO, flat timing of its routed layout or
 sign-off, so none of issue 27's figures is measured on a routed T22 yet. The GRT
 picture is ``runs/anantapur_hdm_t22_grt.png``. The partition's ch_clk change, cloning the
 pending-write entries' clock gates, was tried only in a probe on P7's placement, outside

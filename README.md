@@ -39,8 +39,10 @@ is frozen, with six changes made since (section RTL freeze below).
   with setup at -81.3 ps on global-route parasitics. At global route the top's registers
   read 94.0 ps of skew, but the stage's balance raised their mean by 52.0 ps and left
   the partitions behind, 149.2 ps over both levels. The stage now moves the partitions
-  and macros after its balance, which T22's database does not have. T22's detailed
-  routing, the ECO and the sign-off are still to come.
+  and macros after its balance, which T22's database does not have. Its detailed
+  routing was stopped after pass 1 with 92,375 violations (T21: 83,701, T20: 44,548),
+  as not converging, so T21's placement is not a base for routing and the next top
+  layout needs a placement of its own.
 - T21, the same top with the former tree stage, was stopped in detailed routing after
   pass 5 with 31,479 violations (T20: 1,839), as not converging (record T21).
 - The top's routing and DRC markers lie at the bus register's gap and beside the
@@ -87,7 +89,9 @@ clocking), "Anantapur-HDM ports and registers", "Anantapur-HDM design review",
   230) um, 330 at the bus register's gap (x 275 to 300 um) and 47 in the request buffer's
   fence, and its DRC markers and LVS shorts come from the same unfinished work (record
   T20, picture `runs/anantapur_hdm_t20_route_markers.png`). T17b left 964, 928 of them at
-  the gap, and T18, with B5, 7,425. The ECO's router stopped twice in T14 on pins without
+  the gap, and T18, with B5, 7,425. T21 and T22, on one placement of B9's netlist with
+  107,718 um more wire in the request buffer than T20's, did not converge (records T21
+  and T22). The ECO's router stopped twice in T14 on pins without
   an access point (DRT-1231); the ECO stage now lists such a pin and starts again, and
   the cause has not been found (record "T14 ECO: hold repair on the routed top").
 - T20 as routed was worse than T17b on core_clk skew over both levels (214.6 against
